@@ -1,0 +1,461 @@
+Vitreous-DPD interface
+======================
+
+Vitreous-DPD is controlled through in-band packets on two 64-bit AXI4-Stream
+ports. You send configuration writes, register reads and refresh commands on
+the input stream, and the block answers with read responses, error packets,
+capture status packets and coefficient packets on the output stream. This page
+gives every port, packet, register and ordering rule that you need to drive the
+block or to verify it. The arithmetic that turns a capture into coefficients is
+given in the specification (``doc/specification.rst``, section Arithmetic).
+
+Ports
+-----
+
+All stream ports are synchronous to ``core_clk``. The tap and select are
+synchronous to the forwarded ``ref_clk_out``, and the observation port to
+``orx_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 983.04 MHz core clock (1017.25 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - Core reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``core_clk``
+     - Command stream data
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - Command stream valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - Last beat of a command packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - Command stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``core_clk``
+     - Response stream data
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - Response stream valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Last beat of a response packet
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - Response stream ready
+   * - ``ref_clk_out``
+     - out
+     - 1
+     -
+     - ``ref_clk`` forwarded to the transmit datapath
+   * - ``ref_tap_data``
+     - in
+     - 64
+     - ``ref_clk_out``
+     - Own sample in bits 31:0, neighbor sample in bits 63:32, I in the upper
+       16 bits of each
+   * - ``ref_tap_valid``
+     - in
+     - 1
+     - ``ref_clk_out``
+     - Tap sample valid
+   * - ``tap_sel``
+     - out
+     - 4
+     - ``ref_clk_out``
+     - Branch whose samples the transmit datapath places on the tap
+   * - ``orx_clk``
+     - in
+     - 1
+     -
+     - Observation clock, forwarded with the data, asynchronous to the rest
+   * - ``orx_rst_n``
+     - in
+     - 1
+     - ``orx_clk``
+     - Observation reset, active low
+   * - ``orx_data``
+     - in
+     - 32
+     - ``orx_clk``
+     - Observation sample, I in bits 31:16 and Q in bits 15:0
+   * - ``orx_valid``
+     - in
+     - 1
+     - ``orx_clk``
+     - Observation sample valid
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Selects ``scan_clk`` for every clock tree, held low in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan shift enable, held low in operation
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - Scan chain outputs, driven low in the RTL and by the chains after scan
+       insertion
+
+Samples are 16-bit two's complement. A tap beat or an observation beat with its
+valid low is still a sample slot: the sample indices below count clock cycles
+of each stream, not valid beats, so a gap never moves the alignment of the two
+streams. A gap inside a capture aborts it.
+
+Command packets
+---------------
+
+Every command packet is exactly one beat, with ``s_axis_tlast`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - Opcode
+   * - 55:48
+     - Tag, returned in the answer
+   * - 47:32
+     - Register address
+   * - 31:0
+     - Data
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Action
+   * - 0x00
+     - NOP
+     - None. Send one after every core reset (see Resets).
+   * - 0x01
+     - WRITE
+     - Writes the data to the register at the address. No answer unless it
+       fails.
+   * - 0x02
+     - READ
+     - Reads the register at the address. Answered by a READ_RESPONSE.
+   * - 0x03
+     - REFRESH
+     - Marks every branch whose bit is set in data bits 15:0 as pending.
+
+A packet of more than one beat is malformed. The decoder discards its beats
+through the one with ``s_axis_tlast`` and sends one ERROR packet with code 1,
+carrying the opcode and tag of the first beat. An unknown opcode gives code 2.
+A READ or WRITE of an address that does not exist, or a WRITE to a read-only
+register, gives code 3. A WRITE of a value outside a register's range gives
+code 4 and leaves the register unchanged. Command packets are executed one at a
+time in arrival order.
+
+Response packets
+----------------
+
+The first beat of every response packet carries the packet type in bits 63:56.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Beats
+     - First beat
+     - Further beats
+   * - 0x80
+     - RESET_NOTICE
+     - 1
+     - 55:32 zero, 31:0 the ID value 0x44504431
+     -
+   * - 0x81
+     - COEFFICIENTS
+     - 17
+     - 55:48 sequence number, 47:40 zero, 39:36 branch, 35:34 length code,
+       33 array, 32 slot, 31:0 reference start index
+     - Beat k (1 to 16) holds coefficient k-1, I in bits 63:32 and Q in 31:0
+   * - 0x82
+     - READ_RESPONSE
+     - 1
+     - 55:48 tag, 47:32 address, 31:0 register value
+     -
+   * - 0x83
+     - CAPTURE_STATUS
+     - 2
+     - 55:48 sequence number, 47:40 status code, 39:36 branch, 35:34 length
+       code, 33 array, 32 mode (1 for F2), 31:0 zero
+     - 63:32 reference start index, 31:0 observation start index
+   * - 0x84
+     - ERROR
+     - 1
+     - 55:48 tag, 47:40 error code, 39:32 opcode, 31:16 address, 15:0 zero
+     -
+
+Coefficients are 32-bit two's complement with 16 fraction bits. The sequence
+number counts capture starts from zero after the core reset and wraps at 256.
+
+.. list-table:: Capture status codes
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - Good. Both captures are complete and the bank goes to its array.
+   * - 1
+     - ``ref_tap_valid`` was low on a sample of the reference capture
+   * - 2
+     - ``orx_valid`` was low on a sample of the observation capture
+   * - 3
+     - The observation start index had already passed when the capture was
+       strobed
+   * - 4
+     - The observation FIFO was reset (by ``orx_rst_n``) during the capture
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits that a register does not define read as zero
+and are ignored on a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ID
+     - RO
+     - 0x44504431
+     - 31:0 block identifier
+   * - 0x0001
+     - MODE
+     - RW
+     - 0
+     - 0: requested carrier mode, 0 for F1 and 1 for F2
+   * - 0x0002
+     - CAPTURE_LENGTH
+     - RW
+     - 3
+     - 1:0 length code: 0, 1, 2 and 3 give 64, 128, 256 and 512 samples
+   * - 0x0003
+     - SETTLE
+     - RW
+     - 256
+     - 12:0 settle time in core cycles, 0 to 8000
+   * - 0x0004
+     - OBS_OFFSET
+     - RW
+     - 0
+     - 31:0 observation index offset, modulo 2^32
+   * - 0x0005
+     - DIAG_LOAD
+     - RW
+     - 64
+     - 16:0 starting value of each diagonal element r(i,i), 1 to 131071
+   * - 0x0006
+     - STATUS
+     - RO
+     -
+     - See below
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 0
+     - Active mode, as the clock mux reports it (1 for F2)
+   * - 1
+     - Mode change in progress
+   * - 2
+     - OBS_OFFSET valid
+   * - 3
+     - A capture is settling
+   * - 4
+     - A capture is sampling
+   * - 5
+     - Array 0 holds a capture or a slot that is not yet solved
+   * - 6
+     - Array 1 holds a capture or a slot that is not yet solved
+   * - 7
+     - The back-substitution is solving or sending
+   * - 31:16
+     - Pending branch mask
+
+Refreshing a branch
+-------------------
+
+A REFRESH sets the pending bit of each branch in its mask. The scheduler takes
+the lowest-numbered pending branch as soon as all of these hold:
+
+* no capture is settling or sampling,
+* no mode change is in progress,
+* OBS_OFFSET is valid,
+* an array is free. Array 0 is taken when both are.
+
+An array is free when its capture bank holds no capture that is still being
+read into rows, and the factor slot that its next fold will use has been
+released by the back-substitution. The arrays fold into their two slots in
+turn.
+
+The scheduler then clears the pending bit, drives ``tap_sel`` with the branch,
+and waits SETTLE core cycles. It then assigns the next sequence number and
+strobes both captures. The reference capture takes the first reference sample
+whose slot arrives after the strobe. Its index is the reference start index n0.
+The observation capture takes the samples from observation index
+n0 + OBS_OFFSET (modulo 2^32) on. Each capture takes L samples, where L is set
+by CAPTURE_LENGTH as latched at the strobe.
+
+When both captures are complete, or one has failed, a CAPTURE_STATUS packet is
+sent. On a good capture the array folds the bank's rows into its slot, the
+back-substitution solves the slot, and a COEFFICIENTS packet follows with the
+same sequence number. A failed capture frees its bank at once and is not
+retried.
+
+The reference index counts ``ref_clk`` cycles from the end of the core reset.
+The observation index counts words at the output of the observation FIFO, one
+for each ``orx_clk`` cycle, from the time that the FIFO leaves reset. Both
+start at zero and wrap at 2^32. If n0 + OBS_OFFSET lies in the half of the
+index space behind the observation index at the time of the strobe, the
+observation capture fails with code 3. Otherwise it waits for that index.
+
+OBS_OFFSET is valid only between a write to it and the next event that breaks
+the relation between the two indices: a core reset, an observation reset, or
+a completed mode change. While it is not valid, pending branches wait. You
+measure the loop delay again after each of these events and write OBS_OFFSET.
+
+Changing the mode
+-----------------
+
+A write to MODE only records the request. The scheduler takes it as a step of
+its own as soon as no capture is settling or sampling. A capture that is
+settling when MODE is written therefore runs to its end in the old mode. The
+scheduler then stops taking pending branches, moves the glitch-free clock mux
+to the requested leg, waits until the mux reports the new leg, waits SETTLE
+core cycles, and clears the OBS_OFFSET valid bit. STATUS bit 1 is set
+throughout. Folds and solves go on during a mode change.
+
+Every phase of ``ref_clk`` and ``ref_clk_out`` lasts at least one core_clk
+period (1017.25 ps) during the change.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n`` low
+     - 64 ``core_clk`` cycles
+     - Every register of the core and ref_clk domains, the observation FIFO
+       on both sides, the clock divider and mux (back to F1), the pending
+       mask, the sequence number, every capture, fold and solve
+   * - ``orx_rst_n`` low
+     - 16 ``orx_clk`` cycles
+     - The ``orx_clk`` registers and the whole observation FIFO, the
+       observation index, and the OBS_OFFSET valid bit. A sampling capture
+       fails with code 4. Nothing else changes.
+
+Both resets are sampled by two flip-flops of the domain that they clear, on
+both edges, so every reset takes effect and ends on a clock edge of that
+domain. ``core_clk`` must run during a core reset, and ``orx_clk`` during an
+observation reset.
+
+While the core reset is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low and ``ref_clk_out`` is held low. In the first cycle after the core reset
+ends you may present a beat, and it is accepted when ``s_axis_tready`` is
+high. The decoder discards every beat up to and including the first one with
+``s_axis_tlast``, because a packet may have been cut by the reset. Send a NOP
+first. The first packet on the output stream is a RESET_NOTICE, which also
+closes a packet that the reset cut short. The ``ref_clk`` domain leaves reset
+eight core cycles after the core domain, once ``ref_clk`` runs again.
+
+The observation FIFO is reset as one unit. Each side holds its pointers at
+zero while its own reset or the other side's reset, brought over by a
+synchronizer, is asserted.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - REFRESH of a branch that is already pending
+     - Merged. The branch is captured once.
+   * - REFRESH of a branch that is settling, sampling, folding or solving
+     - The branch becomes pending again and gets a new capture after the
+       current one. Both give packets.
+   * - Both arrays finish a fold in the same cycle
+     - Array 0 is solved first, then array 1.
+   * - A READ_RESPONSE and a coefficient packet are ready together
+     - Packets never interleave. At a packet boundary the order of priority
+       is RESET_NOTICE, READ_RESPONSE or ERROR, CAPTURE_STATUS, COEFFICIENTS.
+       A packet that has started is sent whole first.
+   * - MODE written during a capture or its settle time
+     - The capture ends in the old mode, then the mode changes.
+   * - CAPTURE_LENGTH or OBS_OFFSET written during a capture
+     - The capture keeps the values latched at its strobe. The new value
+       applies from the next strobe.
+   * - SETTLE written while a capture settles
+     - The settle that is running keeps its value.
+   * - DIAG_LOAD written during a fold
+     - The fold keeps the value latched at its first row.
+   * - ``m_axis_tready`` held low
+     - Nothing is lost. Solved slots wait, then the arrays wait for a free
+       slot, then captures wait for a free array. Command reads wait for
+       their answer, so ``s_axis_tready`` falls.
+   * - ``s_axis_tvalid`` with ``s_axis_tready`` low
+     - The beat is held by the sender and taken later.
+   * - Malformed or unknown packet
+     - One ERROR packet, no other effect
