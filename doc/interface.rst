@@ -359,10 +359,20 @@ back-substitution solves the slot, and a COEFFICIENTS packet follows with the
 same sequence number. A failed capture frees its bank at once and is not
 retried.
 
-The reference index counts ``ref_clk`` cycles from the end of the core reset.
+The reference index counts ``ref_clk`` cycles. After a core reset,
+``ref_clk_out`` restarts in F1 and the ``ref_clk`` domain stays in reset for
+its first four rising edges. The tap sample taken at the fifth rising edge of
+``ref_clk_out`` has reference index 0, and each later rising edge adds one.
+
 The observation index counts words at the output of the observation FIFO, one
-for each ``orx_clk`` cycle, from the time that the FIFO leaves reset. Both
-start at zero and wrap at 2^32. If n0 + OBS_OFFSET lies in the half of the
+for each ``orx_clk`` cycle, from the time that the FIFO leaves reset. The
+sample taken at the rising edge of ``orx_clk`` at which the FIFO's write side
+leaves reset has observation index 0. When ``orx_rst_n`` is the last reset to
+end, that is the third rising edge of ``orx_clk`` at which ``orx_rst_n`` is
+high. When the core reset ends last, it is the third rising edge of
+``orx_clk`` after the core reset has ended, and because the core reset reaches
+that domain through a synchronizer, this edge is known only to within one
+cycle. Both indices wrap at 2^32. If n0 + OBS_OFFSET lies in the half of the
 index space behind the observation index at the time of the strobe, the
 observation capture fails with code 3. Otherwise it waits for that index.
 

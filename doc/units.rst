@@ -118,6 +118,15 @@ Clocks and resets
      - The leg that the glitch-free mux has taken (1 for divide by 4), in the
        core domain
 
+``core_reset`` is ``core_rst_n`` inverted and delayed by two ``core_clock``
+flip-flops, and ``orx_reset`` follows ``orx_rst_n`` the same way on
+``orx_clock``. ``ref_reset`` is high at the first four rising edges of
+``ref_clock`` after the core reset. The reference input register and index
+counter take index 0 at the first rising edge at which ``ref_reset`` is low.
+The observation input register takes index 0 at the first rising edge of
+``orx_clock`` at which ``orx_reset`` is low, which is the FIFO write side's
+first word.
+
 Every register that is not a synchronizer uses a synchronous reset. The
 divider counts core cycles with a two-bit counter ``count``. The divide-by-2
 leg is ``count[0]`` and the divide-by-4 leg is ``count[1]``. The counter is
