@@ -10,6 +10,323 @@ in ASAP7, clocked at 983.04 MHz, with about 52,000 cells and ten SRAM macros on
 an L-shaped outline. Ports, packets and registers are given in
 ``doc/interface.rst``.
 
+Operation
+---------
+
+A REFRESH command names the branches to refresh. The scheduler takes one
+pending branch at a time, gives it to a free array together with that array's
+capture bank, drives ``tap_sel`` and waits the settle time. It then strobes the
+reference and observation captures, which take 512 samples of each stream by
+default (64, 128 or 256 for quick tracking). The basis generator reads the
+bank and sends the array one row of 17 elements for every sample from the
+third on. The array folds the rows into the branch's triangular factor in one
+of its two slots. When the fold ends, the back-substitution solves the slot
+for the 16 coefficients and sends them in a COEFFICIENTS packet. Every capture
+also gives a CAPTURE_STATUS packet with its start indices.
+
+Two arrays share the feedback receiver, so only one capture samples at a time.
+While one array folds a capture, the other array's capture can be taken. The
+array folds into one slot while the back-substitution reads the other, and an
+array takes a new capture only after the older slot has been released. A
+stalled output stream therefore stalls the arrays and, behind them, the
+captures, and nothing is lost.
+
+The reference samples are registered on ``ref_clk`` and cross to ``core_clk``
+as a timed synchronous transfer, because ``ref_clk`` is divided from
+``core_clk`` on the block. The observation samples are registered on
+``orx_clk`` and cross through an asynchronous FIFO of depth 8 with Gray
+pointers, which the core side drains every cycle. Each stream counts its
+sample slots in its own domain, and the observation capture starts at the
+reference start index plus OBS_OFFSET. The alignment of the two captures
+therefore depends only on OBS_OFFSET and never on the FIFO's synchronizer
+phase.
+
+Rates and budgets
+-----------------
+
+A rotation cell applies one complex rotation every six cycles with two
+pipelined 18 by 18 multipliers (12 products). The factor has 136 off-diagonal
+elements, and the busiest cell holds 46 of them at P = 3 and 34 at P = 4, so
+the row interval is 6 x 46 + 14 = 290 cycles at P = 3 and 6 x 34 + 16 = 220
+cycles at P = 4. The 14 and 16 cycles cover the pipeline's fill at the start
+of each column step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - P = 3
+     - P = 4
+   * - Two-port macros
+     - 6
+     - 8
+   * - Row interval
+     - 290 cycles
+     - 220 cycles
+   * - Fold of 510 rows
+     - 147,900 cycles
+     - 112,200 cycles
+   * - Column-step chain limit (2 x interval / 16)
+     - 36 cycles
+     - 27 cycles
+   * - Boundary unit, one vectoring every
+     - 18 cycles
+     - 13 cycles
+
+The column steps of one row form a chain, because step i+1 needs x(i+1) from
+step i. Sixteen steps of up to 24 cycles take 384 cycles, more than a row
+interval, so each array keeps two rows in flight and the boundary unit
+alternates between them. Row n+1 may run step i only after row n has written
+every r(i,j) of that step. The chain then stays hidden as long as a column
+step takes less than twice the row interval divided by 16.
+
+A refresh of all 16 branches takes 8 rounds on each array. Array 1 starts one
+capture after array 0, so nine captures lie on the longest path. At P = 3
+and in F2, where a capture of 512 samples takes about 2,100 core cycles, this
+is 8 x 147,900 + 9 x 2,100 = 1,202,100 cycles. The requirement of 1.3 ms is
+1,277,952 cycles, which leaves 75,852 cycles for nine settle times, the last
+solve and the last packet. SETTLE is therefore limited to 8,000 cycles.
+
+Outline and floorplan
+---------------------
+
+The die is an L: a 2:1 rectangle of width W with its lower-right corner
+notched by W/3 by 0.4 H for the receiver's decimator. Its area is 13/15 of
+the rectangle, or 13 W^2 / 30. Nothing is placed or routed in the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Two 256x128 macros (16.72 x 84.0 um)
+     - 2,809 um2
+   * - Two 256x64 macros (16.72 x 42.0 um)
+     - 1,404 um2
+   * - Six 128x64 two-port macros (8.36 x 33.6 um) at P = 3
+     - 1,685 um2
+   * - Standard cells, estimate
+     - 7,600 um2
+   * - Scan swap, 0.073 um2 on each of about 8,800 flip-flops
+     - 642 um2
+
+At 54% utilization of the L, the planned sizes give an L of 26,190 um2, so W
+is about 246 um and H about 123 um. The outline is derived again from the
+synthesized area by the floorplan stage, and the README gives the measured
+figures.
+
+The floorplan follows the data flow. The control column at the left edge
+holds both streams, the decoder, the registers and the scheduler, next to
+their pins. The two 256x128 macros stand on the bottom edge in MY and R0 with
+their pins facing a channel between them, which holds the reference packers
+and the basis generator, and the tap pins enter that channel from the bottom.
+The back-substitution lies above them. Array 0 fills the column to the right,
+and array 1 the area above the notch, reaching left over the two 256x64
+macros, which stand near the notch with their pins facing the observation
+FIFO. The orx registers sit in a channel along the notch's edges, next to the
+observation pins. In each array the rotation cells stand against their
+macro's pin edge and the boundary unit sits among them, so the broadcast of
+(c, s) travels less than 40 um. Each zone is sized by area to at most 60%
+local utilization before repair, since scan, the clock tree and repair add 8
+to 24% of cell area.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - Left, upper half
+     - ``s_axis_*``
+     - 67
+   * - Left, lower half
+     - ``m_axis_*``
+     - 67
+   * - Bottom
+     - ``ref_tap_*``, ``tap_sel``, ``ref_clk_out``
+     - 70
+   * - Notch, inner edges
+     - ``orx_clk``, ``orx_data``, ``orx_valid``, ``orx_rst_n``
+     - 35
+   * - Top
+     - clocks, ``core_rst_n``, test and scan
+     - 21
+
+Signals use M1 to M7. The power grid has rails on M1 and M2, straps on M5 to
+M7 and rings over the macros, with its pins on M7.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - F1
+     - F2
+     - Shift
+   * - ``core_clk``
+     - port, from the digital PLL
+     - 1017.25 ps
+     - 1017.25 ps
+     -
+   * - ``ref_clk``
+     - divider and glitch-free mux on the block
+     - 2034.5 ps
+     - 4069.0 ps
+     -
+   * - ``ref_clk_out``
+     - ``ref_clk`` forwarded on its port
+     - 2034.5 ps
+     - 4069.0 ps
+     -
+   * - ``orx_clk``
+     - port, forwarded with the observation data
+     - 2034.5 ps
+     - 4069.0 ps
+     -
+   * - ``scan_clk``
+     - port
+     -
+     -
+     - 10 ns
+
+``core_clk`` enters at the top, passes a test mux at the pin (``scan_clk``
+when ``test_mode`` is high) and feeds one tree, with clock gates on the
+arrays, the basis generator, the back-substitution and the capture writers.
+``ref_clk`` is made by a two-bit counter, clocked from a tap one buffer below
+the ``core_clk`` root, whose bits give divide-by-2 and divide-by-4. A
+glitch-free mux selects a leg. Its leg enables are registered on the falling
+edge of ``core_clk`` and change only while the counter is zero, when both legs
+are low, so no phase is ever shorter than one ``core_clk`` period. A test mux
+follows, and the ``ref_clk`` tree drives the reference registers at the bottom
+edge and the ``ref_clk_out`` port. Because the transmit datapath clocks its tap
+and select registers with ``ref_clk_out``, the tap keeps its phase to the
+block's ``ref_clk`` through every reset and mode change. ``orx_clk`` has its
+own small tree at the notch behind a test mux.
+
+The two trees are not matched to each other. The paths between ``core_clk``
+and ``ref_clk`` are timed both ways with their real latencies and no
+exception, and hold is repaired on the crossing bits.
+
+.. list-table:: Insertion budgets
+   :header-rows: 1
+
+   * - Stage
+     - ``core_clk``
+     - ``ref_clk``
+   * - Test mux at the pin
+     - 25 ps
+     - 25 ps
+   * - Trunk to the divider tap
+     -
+     - 30 ps
+   * - Divider clock to output
+     -
+     - 60 ps
+   * - Mux gates and test mux
+     -
+     - 65 ps
+   * - Trunk and branches
+     - 200 ps
+     - 170 ps
+   * - Clock gate
+     - 45 ps
+     -
+   * - Leaf
+     - 70 ps
+     - 60 ps
+   * - Total, against the limit
+     - 340 of 350 ps
+     - 410 of 420 ps
+
+Every clock-path cell is LVT, or SLVT where the budget needs it. Skew within
+each domain must be 80 ps or less.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period and hold uncertainty is 10 ps. Paths
+are timed at SS (0.63 V, 100 C) with maximum RC for setup and at SS and FF
+for hold, with 5% on-chip variation on cells and nets and 10% more on the
+macros, whose views are typical only. Figures through the macros are
+therefore estimates.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Counted from
+     - F1
+     - F2
+   * - ``s_axis_*``, ``m_axis_*``
+     - 560 ps in and out
+     - mean ``core_clk`` arrival
+     - 560 ps
+     - 560 ps
+   * - ``ref_tap_*``
+     - 40% of the ``ref_clk`` period
+     - ``ref_clk_out`` pin
+     - 814 ps
+     - 1628 ps
+   * - ``tap_sel``
+     - 45% of the ``ref_clk`` period
+     - ``ref_clk_out`` pin
+     - 916 ps
+     - 1831 ps
+   * - ``orx_data``, ``orx_valid``
+     - 35% of the ``orx_clk`` period
+     - ``orx_clk`` pin
+     - 712 ps
+     - 1424 ps
+   * - other timed ports
+     - 50% of their clock's period
+     -
+     -
+     -
+   * - every port in scan shift
+     - 3 ns in and out
+     - ``scan_clk``
+     -
+     -
+
+The stream ports keep 1017.25 - 560 - 30.5 = 427 ps inside the block, which
+is enough for a register next to each pin. The orx to core crossings are
+bounded by ``set_max_delay -ignore_clock_latency`` with the hold check removed,
+because the Gray pointers and the word that they guard are read only after
+two synchronizer stages.
+
+Resets and mode changes
+-----------------------
+
+``core_rst_n`` and ``orx_rst_n`` are sampled by two flip-flops of their own
+domain on both edges, so a reset takes effect and ends on a clock edge. An
+asynchronous assertion would otherwise reach the clock divider and the stream
+handshakes between clock edges, where it could cut a ``ref_clk`` phase or
+drop ``s_axis_tready`` while the fabric samples it. Every other register uses a
+synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset. The observation FIFO is reset as one unit, and each reset is carried
+into the other domain by a synchronizer. ``interface.rst`` gives what each
+reset clears and its minimum length.
+
+A mode change is a step of the scheduler, taken when no capture is settling
+or sampling. The scheduler moves the mux, waits until it reports the new leg
+and a full settle time has passed, and invalidates OBS_OFFSET, because the
+two indices advance at different rates while the transmit datapath and the
+receiver change rate. Captures wait until software writes OBS_OFFSET again.
+
+Scan
+----
+
+Scan uses eight chains of SDFHx1 flip-flops, about 1,100 each, stitched by
+location after placement, with lockup latches where a chain passes from one
+clock tree to another. No chain ends on the first stage of a synchronizer. In
+shift mode ``test_mode`` and ``scan_en`` are high and ``scan_clk`` reaches
+every register through the test muxes. Clock gates are LVT ICG cells behind
+``dpd_clock_gate``, with their test enable on ``scan_en``.
+
 Arithmetic
 ----------
 
