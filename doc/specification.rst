@@ -352,7 +352,15 @@ capture has index n0 + OBS_OFFSET + n. For a sample v the helper values are:
 
 Row n is formed for n = 2 to L-1, which gives L-2 rows. Its elements are
 ``e_t >> 3`` for each part of the terms below, so that every element fits in
-18 bits and 510 rows cannot overflow the factor.
+18 bits. The factor's elements saturate at 18 bits. Signals at the usual
+crest factors stay well inside that range over 510 rows, but a capture held
+at full scale saturates the fifth-order columns within about 60 rows.
+
+The factor keeps no fraction bits, so the cube and fifth-order terms of a
+signal well below full scale are only a few LSB wide. Their coefficients then
+carry errors of several percent against a floating-point solve, while the fit
+to the observation stays within 0.5% on the committed cases
+(``model/check_qr.py``).
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +413,8 @@ A factor slot holds the real diagonal d(i) for i = 0 to 15 (17-bit unsigned,
 1 to 131071), the complex elements r(i,j) for 0 <= i < j <= 16 (18-bit I and
 Q), and a reciprocal (y(i), k(i)) for each diagonal element. Column 16 is the
 target column. A fold starts with every d(i) equal to DIAG_LOAD and every
-r(i,j) equal to zero. Each row x(0..16) is then folded in, step by step:
+r(i,j) equal to zero. Every row updates every (y(i), k(i)), so their value
+before the first row is never used. Each row x(0..16) is then folded in, step by step:
 
 .. code-block:: text
 
