@@ -29,31 +29,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.01725, "target_ns": 1.01725},
-    {"port": "orx_clk", "period_ns": 2.0345, "target_ns": 2.0345},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "orx_clk",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "orx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "orx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vitreous_dpd_tb",
-    "files": ["tb/vitreous_dpd_tb.sv"],
+    "files": [
+      "tb/vitreous_dpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1fs",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=mode_switch",
+      "+test=core_reset",
+      "+test=orx_reset",
+      "+test=resets_together +seed=1",
+      "+test=orx_phase",
+      "+test=stall",
+      "+test=stream_errors",
+      "+test=collisions",
+      "+test=quiet_neighbor"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_arith.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/vitreous_dpd_impl.sdc"]
+    "sdc": [
+      "constraints/vitreous_dpd_impl.sdc"
+    ]
   },
-  "goal": {"figure": "bench_refresh_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_refresh_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
