@@ -420,12 +420,13 @@ both edges, so every reset takes effect and ends on a clock edge of that
 domain. ``core_clk`` must run during a core reset, and ``orx_clk`` during an
 observation reset.
 
-The core reset is in effect from the second rising edge of ``core_clk`` at
-which ``core_rst_n`` is sampled low to the second rising edge at which it is
+The core reset is in effect from the third rising edge of ``core_clk`` at
+which ``core_rst_n`` is sampled low to the third rising edge at which it is
 sampled high. While it is in effect, ``s_axis_tready`` and ``m_axis_tvalid``
-are low and ``ref_clk_out`` is held low. A beat offered in the first cycle of
+are low and ``ref_clk_out`` is held low. A beat offered in the first two cycles of
 ``core_rst_n`` low may still be accepted, because the logic behind the port is
-not yet in reset. In the first cycle after the core reset
+not yet in reset, and the reset holds for two cycles after ``core_rst_n``
+rises. In the first cycle after the core reset
 ends you may present a beat, and it is accepted when ``s_axis_tready`` is
 high. The decoder discards every beat up to and including the first one with
 ``s_axis_tlast``, because a packet may have been cut by the reset. Send a NOP

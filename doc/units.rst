@@ -118,9 +118,12 @@ Clocks and resets
      - The leg that the glitch-free mux has taken (1 for divide by 4), in the
        core domain
 
-``core_reset`` is ``core_rst_n`` inverted and delayed by two ``core_clock``
-flip-flops, and ``orx_reset`` follows ``orx_rst_n`` the same way on
-``orx_clock``. ``ref_reset`` is high at the first four rising edges of
+``core_reset`` is ``core_rst_n`` inverted, passed through two synchronizer
+flip-flops and registered once more on ``core_clock``. A second register of
+the same input (``port_enable``, inverted) gates ``s_axis_tready`` and
+``m_axis_tvalid``, so the gates at the stream pins do not hang on the logic
+reset's buffer tree. ``orx_reset`` follows ``orx_rst_n`` through two
+synchronizer flip-flops on ``orx_clock``. ``ref_reset`` is high at the first four rising edges of
 ``ref_clock`` after the core reset. The reference input register and index
 counter take index 0 at the first rising edge at which ``ref_reset`` is low.
 The observation input register takes index 0 at the first rising edge of

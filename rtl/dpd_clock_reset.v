@@ -12,7 +12,8 @@ module dpd_clock_reset (
     output wire core_clock,
     output wire ref_clock,
     output wire orx_clock,
-    output wire core_reset,
+    output reg  core_reset,
+    output reg  port_enable,
     output reg  ref_reset,
     output wire orx_reset,
     output wire orx_reset_core,
@@ -21,6 +22,7 @@ module dpd_clock_reset (
 
     wire [1:0] count;
     wire       divided_clock;
+    wire       core_reset_synced;
     reg  [2:0] ref_delay;
 
     // Core clock
@@ -34,8 +36,17 @@ module dpd_clock_reset (
     dpd_reset_sync u_core_reset_sync (
         .clock    (core_clock),
         .reset_in (~core_rst_n),
-        .reset    (core_reset)
+        .reset    (core_reset_synced)
     );
+
+    // Register the reset twice, once for the logic and once for the stream
+    // ports. The port copy has few loads, so the gates at the stream pins stay
+    // off the long buffer tree of the logic reset. Its polarity differs so
+    // that synthesis does not merge the two registers.
+    always @(posedge core_clock) begin
+        core_reset <= core_reset_synced;
+        port_enable <= ~core_reset_synced;
+    end
 
     // Reference clock
     dpd_clock_divider u_divider (

@@ -3,6 +3,7 @@
 module dpd_stream_rx (
     input  wire        clock,
     input  wire        reset,
+    input  wire        port_enable,
 
     // Command stream
     input  wire [63:0] s_axis_tdata,
@@ -35,9 +36,9 @@ module dpd_stream_rx (
 
     wire [7:0] opcode = s_axis_tdata[63:56];
 
-    // Gate ready with the reset itself. The ready flop clears only at the
-    // edge after reset rises, and a beat taken at that edge would be lost.
-    assign s_axis_tready = ready & ~reset;
+    // Gate ready with the port copy of the reset. The ready flop clears only
+    // at the edge after reset rises, and a beat taken at that edge would be lost.
+    assign s_axis_tready = ready & port_enable;
 
     always @(posedge clock) begin
         if (reset) begin

@@ -3,6 +3,7 @@
 module dpd_stream_tx (
     input  wire        clock,
     input  wire        reset,
+    input  wire        port_enable,
 
     // READ_RESPONSE and ERROR, one beat each
     input  wire        response_valid,
@@ -139,9 +140,9 @@ module dpd_stream_tx (
         end
     end
 
-    // Gate valid with the reset, as the output register clears only at the
-    // edge after reset rises
-    assign m_axis_tvalid = out_valid & ~reset;
+    // Gate valid with the port copy of the reset, as the output register
+    // clears only at the edge after reset rises
+    assign m_axis_tvalid = out_valid & port_enable;
     assign m_axis_tdata = out_data;
     assign m_axis_tlast = out_last;
 

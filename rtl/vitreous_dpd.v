@@ -44,6 +44,7 @@ module vitreous_dpd #(
     wire        ref_clock;
     wire        orx_clock;
     wire        core_reset;
+    wire        port_enable;
     wire        ref_reset;
     wire        orx_reset;
     wire        orx_reset_core;
@@ -156,6 +157,7 @@ module vitreous_dpd #(
         .ref_clock      (ref_clock),
         .orx_clock      (orx_clock),
         .core_reset     (core_reset),
+        .port_enable    (port_enable),
         .ref_reset      (ref_reset),
         .orx_reset      (orx_reset),
         .orx_reset_core (orx_reset_core),
@@ -167,6 +169,7 @@ module vitreous_dpd #(
     dpd_stream_rx u_stream_rx (
         .clock           (core_clock),
         .reset           (core_reset),
+        .port_enable     (port_enable),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
         .s_axis_tlast    (s_axis_tlast),
@@ -257,6 +260,7 @@ module vitreous_dpd #(
     dpd_stream_tx u_stream_tx (
         .clock             (core_clock),
         .reset             (core_reset),
+        .port_enable       (port_enable),
         .response_valid    (response_valid),
         .response_ready    (response_ready),
         .response_data     (response_data),

@@ -25,6 +25,7 @@ module clock_reset_tb;
     wire orx_reset;
     wire orx_reset_core;
     wire ref_mode_f2;
+    wire port_enable;
 
     dpd_clock_reset dut (
         .core_clk       (core_clk),
@@ -38,6 +39,7 @@ module clock_reset_tb;
         .ref_clock      (ref_clock),
         .orx_clock      (orx_clock),
         .core_reset     (core_reset),
+        .port_enable    (port_enable),
         .ref_reset      (ref_reset),
         .orx_reset      (orx_reset),
         .orx_reset_core (orx_reset_core),
@@ -179,7 +181,12 @@ module clock_reset_tb;
         check(core_reset == 1'b0, "core_reset one edge after core_rst_n falls");
         @(posedge core_clk);
         #0.001;
-        check(core_reset == 1'b1, "core_reset two edges after core_rst_n falls");
+        check(core_reset == 1'b0, "core_reset two edges after core_rst_n falls");
+        check(port_enable == 1'b1, "stream ports open two edges after core_rst_n falls");
+        @(posedge core_clk);
+        #0.001;
+        check(core_reset == 1'b1, "core_reset three edges after core_rst_n falls");
+        check(port_enable == 1'b0, "stream ports closed three edges after core_rst_n falls");
         repeat (2) @(posedge orx_clk);
         #0.001;
         check(orx_reset == 1'b1, "orx_reset follows the core reset");

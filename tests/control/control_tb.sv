@@ -80,6 +80,7 @@ module control_tb;
     dpd_stream_rx u_stream_rx (
         .clock           (clock),
         .reset           (reset),
+        .port_enable     (~reset),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
         .s_axis_tlast    (s_axis_tlast),
@@ -170,6 +171,7 @@ module control_tb;
     dpd_stream_tx u_stream_tx (
         .clock             (clock),
         .reset             (reset),
+        .port_enable       (~reset),
         .response_valid    (response_valid),
         .response_ready    (response_ready),
         .response_data     (response_data),

@@ -120,7 +120,7 @@ echo "control: planted faults"
 fault mux_unguarded rtl/dpd_clock_mux.v "s/if (legs_low) begin/if (1'b1) begin/" clock_reset
 fault divider_asynchronous_reset rtl/dpd_clock_divider.v "s/always @(posedge clock) begin/always @(posedge clock or posedge reset) begin/" clock_reset
 fault ref_reset_short rtl/dpd_clock_reset.v "s/3'd7/3'd5/g" clock_reset
-fault ready_in_reset rtl/dpd_stream_rx.v "s/assign s_axis_tready = ready & ~reset;/assign s_axis_tready = ready;/" control
+fault ready_in_reset rtl/dpd_stream_rx.v "s/assign s_axis_tready = ready \& port_enable;/assign s_axis_tready = ready;/" control
 fault no_resync rtl/dpd_stream_rx.v "s/resync <= 1'b1;/resync <= 1'b0;/" control
 fault no_range_check rtl/dpd_registers.v "s/(command_data\[12:0\] <= SETTLE_LIMIT)/1'b1/" control
 fault array_1_first rtl/dpd_scheduler.v "s/wire take_array = ~array_free\[0\];/wire take_array = array_free[1];/" control
