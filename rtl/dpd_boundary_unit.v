@@ -142,7 +142,8 @@ module dpd_boundary_unit #(
         end
     end
 
-    assign operand_ready = pending_ready;
+    // Report a returned element in its arrival cycle, so that its vectoring starts a cycle earlier
+    assign operand_ready = pending_ready | {returned_1, returned_0};
 
     // Advance the phase of each vectoring; a new one may start every 10 cycles
     always @(posedge clock) begin

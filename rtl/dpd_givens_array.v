@@ -72,8 +72,9 @@ module dpd_givens_array #(
     wire gated_clock;
     wire busy;
 
-    // Run the clock while rows, reads or releases arrive, or while work is pending
-    wire clock_enable = reset | row_valid | bs_read_valid | (|slot_release) | busy;
+    // Run the clock while rows are taken, reads or releases arrive, or work is pending;
+    // a row held back for a slot release leaves the clock stopped until the release
+    wire clock_enable = reset | (row_valid & row_ready) | bs_read_valid | (|slot_release) | busy;
 
     dpd_clock_gate u_clock_gate (
         .clock       (clock),

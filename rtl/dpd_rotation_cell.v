@@ -185,12 +185,40 @@ module dpd_rotation_cell #(
     wire critical_0 = (column[choice_0] == {1'b0, head_step[0]} + 5'd1) & (head_step[0] != 4'd15);
     wire critical_1 = (column[choice_1] == {1'b0, head_step[1]} + 5'd1) & (head_step[1] != 4'd15);
 
+    wire [6:0] others_0 = pending_0 & ~(7'd1 << choice_0);
+    wire [6:0] others_1 = pending_1 & ~(7'd1 << choice_1);
+
+    // Register the candidate of each set a cycle ahead of the decision. The state that
+    // they depend on changes only by a decision, after which no decision follows for
+    // five cycles, or by a push or load, which can only add candidates, so a one-cycle-old
+    // candidate is always still valid.
+    reg [1:0] candidate_any;
+    reg [1:0] candidate_critical;
+    reg [1:0] candidate_last;
+    reg [2:0] candidate_position [0:1];
+    reg [5:0] candidate_word [0:1];
+
+    always @(posedge clock) begin
+        if (reset) begin
+            candidate_any <= 2'b00;
+        end else begin
+            candidate_any <= {|ready_1, |ready_0};
+        end
+    end
+
+    always @(posedge clock) begin
+        candidate_critical <= {critical_1, critical_0};
+        candidate_last <= {others_1 == 7'd0, others_0 == 7'd0};
+        candidate_position[0] <= choice_0;
+        candidate_position[1] <= choice_1;
+        candidate_word[0] <= base[choice_0] + {2'b00, head_step[0]};
+        candidate_word[1] <= base[choice_1] + {2'b00, head_step[1]};
+    end
+
     // Prefer a rotation on the step chain, then the older row
-    wire any_0 = |ready_0;
-    wire any_1 = |ready_1;
-    wire older_any = older_set ? any_1 : any_0;
-    wire older_critical = older_set ? (any_1 & critical_1) : (any_0 & critical_0);
-    wire younger_critical = older_set ? (any_0 & critical_0) : (any_1 & critical_1);
+    wire older_any = candidate_any[older_set];
+    wire older_critical = candidate_any[older_set] & candidate_critical[older_set];
+    wire younger_critical = candidate_any[~older_set] & candidate_critical[~older_set];
 
     reg pick;
 
@@ -207,16 +235,13 @@ module dpd_rotation_cell #(
     end
 
     wire       operands_busy = issue | (|pipe[3:0]);
-    wire       decide = ~operands_busy & (any_0 | any_1);
-    wire [2:0] pick_position = pick ? choice_1 : choice_0;
+    wire       decide = ~operands_busy & (|candidate_any);
+    wire [2:0] pick_position = candidate_position[pick];
     wire [3:0] pick_step = head_step[pick];
-    wire [6:0] pick_pending = pick ? pending_1 : pending_0;
-    wire [6:0] pick_others = pick_pending & ~(7'd1 << pick_position);
-    wire       pick_last = (pick_others == 7'd0);
-    wire       pick_critical = pick ? critical_1 : critical_0;
+    wire       pick_last = candidate_last[pick];
+    wire       pick_critical = candidate_critical[pick];
     wire       pick_first = set_first[pick];
-    wire [5:0] pick_word = base[pick_position] + {2'b00, pick_step};
-    wire [6:0] pick_address = {set_slot[pick], pick_word};
+    wire [6:0] pick_address = {set_slot[pick], candidate_word[pick]};
 
     // Register the selection and the rotation parameters
     always @(posedge clock) begin
