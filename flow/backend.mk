@@ -1,0 +1,40 @@
+# Back-end stages, included by the Makefile after its stage settings
+
+.PHONY: scan_stitch clock_tree global_route detail_route final backend
+.PHONY: clock-report vt-share
+
+scan_stitch: detail_place
+	$(STAGE) scan_stitch build/scan_stitch/$(DESIGN).odb \
+	    "flow/scan_stitch.tcl $(COMMON) build/detail_place/$(DESIGN).odb" \
+	    $(OPENROAD) flow/scan_stitch.tcl
+
+clock_tree: scan_stitch
+	$(STAGE) clock_tree build/clock_tree/$(DESIGN).odb \
+	    "flow/clock_tree.tcl $(COMMON) $(IMPL_SDC) build/scan_stitch/$(DESIGN).odb" \
+	    $(OPENROAD) flow/clock_tree.tcl
+
+global_route: clock_tree
+	$(STAGE) global_route build/global_route/$(DESIGN).odb \
+	    "flow/global_route.tcl $(COMMON) $(IMPL_SDC) build/clock_tree/$(DESIGN).odb" \
+	    $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	$(STAGE) detail_route build/detail_route/$(DESIGN).odb \
+	    "flow/detail_route.tcl $(COMMON) $(IMPL_SDC) build/global_route/$(DESIGN).odb" \
+	    $(OPENROAD) flow/detail_route.tcl
+
+# Fill, the final database, GDS and netlist
+final: detail_route
+	$(STAGE) final build/final/$(DESIGN).gds \
+	    "flow/finish.tcl $(COMMON) build/detail_route/$(DESIGN).odb build/scan/chains.txt" \
+	    $(OPENROAD) flow/finish.tcl
+
+backend: final
+
+# Clock insertion and skew by mode and corner, and the SLVT share, of the
+# final database or of ODB=...
+clock-report:
+	CLOCK_ODB=$(or $(ODB),build/final/$(DESIGN).odb) $(OPENROAD) scripts/clock_report.tcl
+
+vt-share:
+	VT_ODB=$(or $(ODB),build/final/$(DESIGN).odb) $(OPENROAD) scripts/vt_share.tcl

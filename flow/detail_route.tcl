@@ -1,0 +1,31 @@
+# Detailed route
+
+source [file dirname [info script]]/common.tcl
+set_thread_count 4
+open_stage global_route
+file mkdir $project/build/detail_route
+
+# Route on the global route's layers and guides
+set drc_report $project/build/detail_route/drc.rpt
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $drc_report \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# Count the remaining violations
+set violations 0
+set channel [open $drc_report]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $channel
+puts "detailed route: $violations violations left"
+
+save_stage detail_route
+if {$violations > 0} {
+    error "detailed route left $violations violations, see $drc_report"
+}

@@ -1,0 +1,55 @@
+# Global route
+
+source [file dirname [info script]]/common.tcl
+set_thread_count 4
+set flow_corners {slow fast}
+open_stage clock_tree
+set clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+file mkdir $project/build/global_route
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route, and keep a failed run's database for the congestion map
+pin_access
+set congestion_report $project/build/global_route/congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+    write_db $project/build/global_route/failed.odb
+    error "global route failed, see $congestion_report: $message"
+}
+
+proc report_progress {label} {
+    puts "global route: $label"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+}
+
+estimate_parasitics -global_routing
+report_progress "after routing"
+
+# Repair slew and capacitance with the routed wires, then setup and hold
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_placement_padding -global -left 0 -right 0
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $project/build/global_route/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -verbose
+repair_timing -hold -hold_margin 15 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $project/build/global_route/congestion_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_progress "after repair"
+report_design_area
+
+save_stage global_route

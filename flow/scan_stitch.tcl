@@ -1,0 +1,312 @@
+# Scan chain stitching
+
+source [file dirname [info script]]/common.tcl
+set_thread_count 4
+open_stage detail_place
+set block [ord::get_db_block]
+set database [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+
+# Find the clock trees by their test muxes
+set tree_of_net [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {u_(\w+)_test_mux\.u_mux$} [$inst getName] -> tree]} {
+        dict set tree_of_net [[$inst getFirstOutput] getNet] $tree
+    }
+}
+if {[dict size $tree_of_net] != 3} {
+    error "expected three clock test muxes, found [dict size $tree_of_net]"
+}
+
+# Net feeding a clock gate's clock pin or a buffer's or inverter's input,
+# NULL for any other cell
+proc clock_input_net {inst} {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        return [[$inst findITerm CLK] getNet]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] != 1} {
+        return NULL
+    }
+    return [[lindex $inputs 0] getNet]
+}
+
+# Walk a clock pin back through buffers and clock gates to its test mux
+proc clock_tree_of {net} {
+    global tree_of_net
+    set path {}
+    while {![dict exists $tree_of_net $net]} {
+        lappend path $net
+        if {$net eq "NULL" || [llength $path] > 16} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set net [clock_input_net [$driver getInst]]
+    }
+    set tree [dict get $tree_of_net $net]
+    foreach visited $path {
+        dict set tree_of_net $visited $tree
+    }
+    return $tree
+}
+
+# Collect the scan flops with their tree and placement
+set flops {}
+set tree_count [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set tree [clock_tree_of [[$inst findITerm CLK] getNet]]
+    if {$tree eq ""} {
+        error "scan flop [$inst getName] is not clocked from a test mux"
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst $tree [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict incr tree_count $tree
+}
+puts "scan: [llength $flops] scan flops"
+dict for {tree count} $tree_count {
+    puts "scan:   $count on the $tree tree"
+}
+
+# Cut the die into one vertical strip per chain, with equal flop counts
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+set strips {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    lappend strips [lrange $flops $first $last]
+}
+
+# Order a strip as a snake of narrow columns, down the first and up the
+# next, so that each chain starts and ends near the top edge
+proc snake_order {strip} {
+    set left [lindex $strip 0 2]
+    set right [lindex $strip end 2]
+    set columns [expr {2 * max(1, round(($right - $left) / (10.0 * $::dbu)))}]
+    set width [expr {max(1.0, double($right - $left + 1) / $columns)}]
+    set buckets [lrepeat $columns {}]
+    foreach flop $strip {
+        set column [expr {min($columns - 1, int(([lindex $flop 2] - $left) / $width))}]
+        lset buckets $column [concat [lindex $buckets $column] [list $flop]]
+    }
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set direction [expr {$column % 2 ? "-increasing" : "-decreasing"}]
+        lappend order {*}[lsort -integer $direction -index 3 [lindex $buckets $column]]
+    }
+    return $order
+}
+
+# Keep each tree's flops together in a chain. The flops of a minority tree
+# are shifted as one block where the snake first meets them, so that a
+# chain changes tree at most twice per minority tree.
+proc group_trees {order} {
+    set members [dict create]
+    foreach flop $order {
+        dict lappend members [lindex $flop 1] $flop
+    }
+    set majority ""
+    dict for {tree list} $members {
+        if {$majority eq "" || [llength $list] > [llength [dict get $members $majority]]} {
+            set majority $tree
+        }
+    }
+    set grouped {}
+    set emitted [dict create]
+    foreach flop $order {
+        set tree [lindex $flop 1]
+        if {$tree eq $majority} {
+            lappend grouped $flop
+        } elseif {![dict exists $emitted $tree]} {
+            lappend grouped {*}[dict get $members $tree]
+            dict set emitted $tree 1
+        }
+    }
+    return $grouped
+}
+
+# Move a synchronizer's first stage off the end of a chain. Its output
+# would otherwise reach scan_out, a path that the crossing checks reject.
+proc move_synchronizer_off_end {order} {
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [string match *sync_0* [[lindex $order $end 0] getName]]} {
+        incr end -1
+    }
+    if {$end == [llength $order] - 1} {
+        return $order
+    }
+    set tail [lrange $order $end+1 end]
+    return [concat [lrange $order 0 $end-1] $tail [list [lindex $order $end]]]
+}
+
+# Net driven by an output pin, made if the pin has none
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc place_near {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Find the cells to add
+set buffer_master [$database findMaster BUFx2_ASAP7_75t_L]
+set lockup_master [$database findMaster DLLx1_ASAP7_75t_L]
+if {$buffer_master eq "NULL" || $lockup_master eq "NULL"} {
+    error "BUFx2_ASAP7_75t_L or DLLx1_ASAP7_75t_L is missing from the libraries"
+}
+
+# Stitch each chain
+set chain_lines {}
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [move_synchronizer_off_end [group_trees [snake_order [lindex $strips $chain]]]]
+
+    # Buffer scan_in at its pin
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "scan_in\[$chain\] or scan_out\[$chain\] is not a port"
+    }
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $port_net
+    }
+    if {[llength [$port_net getITerms]]} {
+        error "scan_in\[$chain\] already has loads"
+    }
+    set input_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    [$input_buffer findITerm A] connect $port_net
+    set previous_net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$input_buffer findITerm Y] connect $previous_net
+    set pin_box [$scan_in getBBox]
+    place_near $input_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - 2.0 * $dbu}]
+
+    # Connect SI to the previous flop's QN, through a lockup latch where the
+    # chain changes tree. The latch is clocked by the launching flop's clock
+    # and is open while it is low, which gives the next tree half a shift
+    # cycle of hold margin. It is placed beside the launching flop, among the
+    # sinks of its own tree.
+    set previous ""
+    set wire 0
+    set chain_lockups 0
+    foreach flop $order {
+        lassign $flop inst tree x y
+        if {$previous ne ""} {
+            lassign $previous previous_inst previous_tree previous_x previous_y
+            incr wire [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+            set previous_net [output_net [$previous_inst findITerm QN] scan_qn_[$previous_inst getId]]
+            if {$tree ne $previous_tree} {
+                set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$chain_lockups]
+                [$lockup findITerm D] connect $previous_net
+                [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+                set previous_net [odb::dbNet_create $block scan_lockup_${chain}_${chain_lockups}_q]
+                [$lockup findITerm Q] connect $previous_net
+                place_near $lockup $previous_x $previous_y
+                puts "scan: chain $chain passes from the $previous_tree tree to the $tree tree at [$inst getName]"
+                incr chain_lockups
+            }
+        }
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous_net
+        set previous $flop
+    }
+    incr lockups $chain_lockups
+
+    # Drive scan_out from the last flop through the port's own buffer and
+    # remove the tie cell that held it low
+    set last_inst [lindex $previous 0]
+    set last_net [output_net [$last_inst findITerm QN] scan_qn_[$last_inst getId]]
+    set port_net [$scan_out getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        error "scan_out\[$chain\] is not driven by a buffer"
+    }
+    set output_buffer [$driver getInst]
+    set buffer_input [$output_buffer findITerm A]
+    set tie_net [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $last_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[$tie_net getFirstOutput] getInst]
+        if {![string match TIELO* [[$tie getMaster] getName]]} {
+            error "scan_out\[$chain\] was held by [$tie getName], not by a tie cell"
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+
+    set length [llength $order]
+    set first_name [[lindex $order 0 0] getName]
+    puts [format "scan: chain %d, %d flops, %d lockup latches, %.0f um between flops, last %s" \
+        $chain $length $chain_lockups [expr {double($wire) / $dbu}] [$last_inst getName]]
+
+    # Every SDFH inverts once from SI to QN, and the buffers and latches do not
+    lappend chain_lines "scan_in\[$chain\] scan_out\[$chain\] $length $length"
+}
+puts "scan: $lockups lockup latches in all"
+
+# Trace every chain back from scan_out and count each scan flop once
+set seen [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set output_buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    set net [[$output_buffer findITerm A] getNet]
+    set length 0
+    while 1 {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[dict exists $seen $driver]} {
+                error "scan flop [$driver getName] is in two chains"
+            }
+            dict set seen $driver $chain
+            incr length
+            set net [[$driver findITerm SI] getNet]
+        } elseif {[string match DLL* $master]} {
+            set net [[$driver findITerm D] getNet]
+        } elseif {[$driver getName] eq "scan_in_buffer_$chain"} {
+            break
+        } else {
+            error "chain $chain reaches [$driver getName] ($master)"
+        }
+    }
+    if {$length != [lindex [split [lindex $chain_lines $chain]] 2]} {
+        error "chain $chain traces back as $length flops"
+    }
+}
+if {[dict size $seen] != $total} {
+    error "[expr {$total - [dict size $seen]}] scan flops were left out of the chains"
+}
+puts "scan: traced $total flops from scan_out back to scan_in"
+
+# Legalize the new cells
+global_connect
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+
+# Write the chain description for the shift simulation
+file mkdir $project/build/scan
+set chains_file [open $project/build/scan/chains.txt w]
+puts $chains_file [join $chain_lines \n]
+close $chains_file
+puts "scan: wrote build/scan/chains.txt"
+
+save_stage scan_stitch

@@ -1,0 +1,9 @@
+run,stage reached,mode and corner,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,cell area (um2),cells,record
+synth stock recipe,synthesis,f1 slow netlist only,-1160,-511386,,,,14698,125113,synthesis_arithmetic.rst
+synth -noabc,synthesis,f1 slow netlist only,-553,-99261,,,,15061,128882,synthesis_arithmetic.rst
+synth Booth and ABC area script,synthesis,f1 slow netlist only,met,0,,,,16019,134993,synthesis_arithmetic.rst
+grid with macro rings,power grid (failed PSM-0069),,,,,,,,,macro_supply.rst
+first placement,detailed placement,f1 slow placement parasitics ideal clocks,-199.3,-502.0,7.7,not routed,not routed,,138131,first_placement.rst
+placement with stream ports on their own reset copy,detailed placement,f1 slow placement parasitics ideal clocks,-4.9,-6.3,7.7,not routed,not routed,17614,137542,first_placement.rst
+placement with stream ports on their own reset copy,detailed placement,f2 slow placement parasitics ideal clocks,-4.9,-6.3,7.7,not routed,not routed,17614,137542,first_placement.rst
+placement with stream ports on their own reset copy,detailed placement,shift slow placement parasitics ideal clocks,1486.5,0.0,7.7,not routed,not routed,17614,137542,first_placement.rst
