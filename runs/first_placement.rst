@@ -8,6 +8,13 @@ placement parasitics, ideal clocks, 3% setup uncertainty, 5% OCV and 10% on
 the macros, whose Liberty is typical only, so figures through the macros are
 estimates.
 
+.. image:: first_placement.png
+   :width: 600
+
+The picture shows the placement density of the final run, written by
+``flow/report_density.tcl``. ``first_placement_reports.txt`` holds the
+summaries of all three modes and the density table.
+
 Size
 ----
 
