@@ -71,6 +71,43 @@ check-floorplan:
 ci-flow:
 	flow/ci.sh
 
+# Scan stitching, clock tree, routing and the final views
+include flow/backend.mk
+
 # ---------------------------------------------------------------------------
 # Simulation, models and sign-off
 # ---------------------------------------------------------------------------
+
+PYTHON  ?= python3
+SIGNOFF := signoff run signoff/vitreous_dpd.toml
+UNITS   := array basis back_substitution capture control
+
+.PHONY: model-test unit-tests bench function sim-rtl ci signoff model
+
+# Reference model and committed cases
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --check
+
+# Unit tests, one folder a unit
+unit-tests:
+	@failed=0; for unit in $(UNITS); do \
+	    echo "unit-tests: $$unit"; \
+	    bash tests/$$unit/run.sh || failed=1; \
+	done; exit $$failed
+
+# Top-level testbench on RTL, as the sign-off command builds it
+bench:
+	bash tests/bench/run.sh
+
+# Function checks of the sign-off command
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Four-state reset and mode-switch simulations on RTL
+sim-rtl:
+	bash sim/run_reset_xcheck.sh
+	bash sim/run_mode_switch.sh
+
+# Everything that CI runs
+ci: model-test unit-tests function sim-rtl ci-flow

@@ -1,9 +1,6 @@
 # Constraint, macro and supply checks
 
 # Usage: CHECK_ODB=... CHECK_SDC=... openroad -no_init -exit flow/check_stage.tcl
-# Fails on an unconstrained endpoint, an illegal macro or an unconnected
-# supply pin. ci.sh fails the run on any constraint that matches nothing,
-# from this session's log.
 
 source [file dirname [info script]]/common.tcl
 set sdc $::env(CHECK_SDC)

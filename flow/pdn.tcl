@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the V6 cuts 78 nm apart, because pdngen's default array leaves them
-# 34 nm apart where the rules ask for 45.
+# Set the V6 cut pitch to 78 nm (46 nm spacing), because pdngen's default
+# array leaves 34 nm where the rules ask for 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Macro grids

@@ -1,9 +1,6 @@
 #!/bin/bash
 # Stage runner with content hashes
-#
 # Usage: flow/stage.sh STAGE OUTPUT 'INPUT...' COMMAND...
-# The stage runs again only when the content of its inputs, the command or the
-# settings in FLOW_SETTINGS differ from the last good run, never on file dates.
 set -euo pipefail
 
 stage=$1
@@ -15,7 +12,7 @@ directory=build/$stage
 stamp=$directory/inputs.sha256
 mkdir -p "$directory"
 
-# Hash the inputs, the command and the settings
+# Hash the inputs' content, the command and FLOW_SETTINGS, never file dates
 for file in $inputs; do
     if [ ! -f "$file" ]; then
         echo "$stage: missing input $file" >&2

@@ -1,8 +1,6 @@
 # Floorplan and scan targets
 
-# Usage: openroad -no_init -exit scripts/check_floorplan.tcl
-# with CHECK_ODB set to the database and CHECK_STAGE to "start" (the default,
-# before timing repair) or "placed".
+# Usage: CHECK_ODB=... [CHECK_STAGE=start|placed] openroad -no_init -exit scripts/check_floorplan.tcl
 
 source [file dirname [info script]]/../flow/common.tcl
 
