@@ -41,7 +41,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -79,7 +79,8 @@
       "+test=stall",
       "+test=stream_errors",
       "+test=collisions",
-      "+test=quiet_neighbor"
+      "+test=quiet_neighbor",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

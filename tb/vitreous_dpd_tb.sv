@@ -30,14 +30,19 @@ module vitreous_dpd_tb;
   localparam int ORX_RESET_CYCLES = 16;
   localparam longint REFRESH_GOAL = 1277952;
   localparam longint QUIET_LIMIT = 1024;
+  localparam longint QUIET_PEAK_SAMPLE = 59;
 
   // Bench timing and sizes
   localparam real SAMPLE_LEAD = 0.05;
   localparam real DRIVE_DELAY = 0.1;
   localparam real MIN_PHASE = 1.017;
+  localparam real SCAN_PERIOD = 10.0;
   localparam int RING = 1 << 18;
   localparam int MAX_ERRORS = 20;
   localparam int WRITE_LATENCY = 16;
+  localparam int CANDIDATES = 16;
+  // A 64-sample fold of 62 rows takes under 20,000 cycles
+  localparam longint SOLVE_LIMIT = 60000;
   localparam longint NO_DELTA = 64'sh7fff_0000_0000_0000;
 
   localparam int LOG_NONE = 0;
@@ -48,7 +53,7 @@ module vitreous_dpd_tb;
   localparam int LOG_DIAG = 5;
 
   // Ports
-  logic core_clk = 1'b0;
+  wire core_clk;
   logic core_rst_n = 1'b0;
   logic [63:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
@@ -66,7 +71,7 @@ module vitreous_dpd_tb;
   logic orx_rst_n = 1'b0;
   logic [31:0] orx_data = '0;
   logic orx_valid = 1'b0;
-  logic scan_clk = 1'b0;
+  wire scan_clk;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
@@ -143,20 +148,40 @@ module vitreous_dpd_tb;
     return int'(mix64(rng_state) % 64'(limit));
   endfunction
 
-  // Clocks
+  // Clocks. The test_mode run clocks the block with scan_clk alone and
+  // holds core_clk and orx_clk high, so that a clock tree that still
+  // passed its functional clock would stop.
+  logic block_clock = 1'b0;
+  assign core_clk = test_mode ? 1'b1 : block_clock;
+  assign scan_clk = test_mode ? block_clock : 1'b0;
+
   initial begin
+    string name;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.01725;
+    if ($value$plusargs("test=%s", name) && name == "test_mode") begin
+      test_mode = 1'b1;
+      orx_clk = 1'b1;
+      core_period = SCAN_PERIOD;
+    end
     forever begin
       #(core_period / 2.0 - SAMPLE_LEAD);
       -> core_sample;
       #(SAMPLE_LEAD);
-      core_clk = 1'b1;
+      block_clock = 1'b1;
       cycle++;
       #(core_period / 2.0);
-      core_clk = 1'b0;
+      block_clock = 1'b0;
     end
   end
+
+  wire observation_clock = test_mode ? block_clock : orx_clk;
+
+  function automatic int reference_divider(logic f2);
+    if (test_mode)
+      return 1;
+    return f2 ? 4 : 2;
+  endfunction
 
   real orx_period = 2.0345;
   real orx_phase = 0.5;
@@ -206,7 +231,7 @@ module vitreous_dpd_tb;
   // Reset bookkeeping
   logic core_released = 1'b0;
   longint core_assert_cycle = 0;
-  real core_p2_time = -1.0;
+  real core_end_time = -1.0;
   int core_edges_after_release = 0;
   longint orx_assert_cycle = -1000000;
   longint orx_assert_edge = 0;
@@ -214,11 +239,11 @@ module vitreous_dpd_tb;
   longint obs_epoch = 0;
   logic mode_f2 = 1'b0;
 
-  always @(posedge core_clk) begin
+  always @(posedge block_clock) begin
     if (core_released && core_edges_after_release < 4) begin
       core_edges_after_release++;
-      if (core_edges_after_release == 2)
-        core_p2_time = $realtime;
+      if (core_edges_after_release == 3)
+        core_end_time = $realtime;
     end
   end
 
@@ -274,7 +299,7 @@ module vitreous_dpd_tb;
     forever begin
       @(core_sample);
       taken = s_axis_tvalid && s_axis_tready === 1'b1;
-      @(posedge core_clk);
+      @(posedge block_clock);
       #(DRIVE_DELAY);
       if (taken) begin
         command_accepted(command_queue[0]);
@@ -338,15 +363,16 @@ module vitreous_dpd_tb;
       data = m_axis_tdata;
       last = m_axis_tlast === 1'b1;
       if (judging) begin
-        // The core reset takes effect at the second core_clk edge after core_rst_n falls
-        if (!core_rst_n) begin
-          if (cycle - core_assert_cycle >= 2) begin
+        // The core reset is in effect from the third core_clk edge at which
+        // core_rst_n is sampled low to the third at which it is sampled high
+        if (!core_rst_n || core_edges_after_release <= 2) begin
+          if (core_rst_n || cycle - core_assert_cycle >= 3) begin
             if (m_axis_tvalid !== 1'b0)
               fail("m_axis_tvalid is not low while the core reset is in effect");
             if (s_axis_tready !== 1'b0)
               fail("s_axis_tready is not low while the core reset is in effect");
           end
-          if (cycle - core_assert_cycle > 4 && ref_clk_out !== 1'b0)
+          if (!core_rst_n && cycle - core_assert_cycle > 4 && ref_clk_out !== 1'b0)
             fail("ref_clk_out is not held low during the core reset");
           hold_valid = 1'b0;
         end else begin
@@ -361,7 +387,7 @@ module vitreous_dpd_tb;
           hold_last = last;
         end
       end
-      @(posedge core_clk);
+      @(posedge block_clock);
       #(DRIVE_DELAY);
       m_axis_tready = !ready_hold &&
                       !(hold_coefficients && m_axis_tvalid === 1'b1 && packet_count == 0 &&
@@ -459,6 +485,8 @@ module vitreous_dpd_tb;
   // Transmit datapath model
   longint ref_slot = 0;
   longint ref_origin = 0;
+  longint ref_origin_low = 0;
+  int ref_origins = 1;
   logic ref_origin_known = 1'b0;
   int ref_edges_after_release = 0;
   longint ref_last_rise_cycle = 0;
@@ -497,11 +525,20 @@ module vitreous_dpd_tb;
     ref_last_rise_cycle = cycle;
     if (core_released) begin
       ref_edges_after_release++;
-      if (judging && ref_edges_after_release >= 2 && ref_edges_after_release <= 6 && ref_interval != 2)
-        fail($sformatf("ref_clk_out rising edge %0d after the core reset follows %0d core cycles, not 2 (F1)",
-                       ref_edges_after_release, ref_interval));
+      if (judging && ref_edges_after_release >= 2 && ref_edges_after_release <= 6 &&
+          ref_interval != reference_divider(1'b0))
+        fail($sformatf("ref_clk_out rising edge %0d after the core reset follows %0d core cycles, not %0d",
+                       ref_edges_after_release, ref_interval, reference_divider(1'b0)));
+
+      // In test mode ref_clk_out is scan_clk itself. The interface then gives
+      // index 0 either as the fifth edge or as the first edge more than eight
+      // core cycles after the core reset ends at the third, so edges 5 to 16
+      // are candidates, the bench calibrates on edge 12, and the first
+      // capture decides.
       if (ref_edges_after_release == 5) begin
-        ref_origin = ref_slot;
+        ref_origin_low = ref_slot;
+        ref_origins = test_mode ? 12 : 1;
+        ref_origin = ref_slot + (test_mode ? 7 : 0);
         ref_origin_known = 1'b1;
       end
     end
@@ -540,7 +577,7 @@ module vitreous_dpd_tb;
   longint branch_amplitude [16];
   int quiet_branch = -1;
   longint quiet_peak_slot = -1;
-  logic [31:0] quiet_peak = {16'sd600, -16'sd400};
+  logic [31:0] quiet_peak = {16'sd100, -16'sd70};
 
   logic case_active = 1'b0;
   int case_branch = 0;
@@ -649,10 +686,8 @@ module vitreous_dpd_tb;
   int orx_high_edges = 0;
   longint orx_third_high = -1;
   int orx_edges_after_core = 0;
+  longint core_second = -1;
   longint core_third = -1;
-  longint core_fourth = -1;
-  int orx_edges_after_p2 = 0;
-  longint core_guess = -1;
   longint obs_origin [2];
   int obs_origins = 0;
   int obs_guess = 0;
@@ -668,28 +703,25 @@ module vitreous_dpd_tb;
   longint obs_cycle_at [RING];
 
   // Take the observation index origin from the interface rules. When the
-  // core reset ends last, the origin is the third or the fourth orx_clk
-  // edge after it. The bench calibrates on the edge that a two-flop
-  // synchronizer after the core reset synchronizer gives, and the first
-  // capture decides.
+  // core reset ends last, the origin is the third orx_clk edge after it,
+  // known to within one edge, so the second is a candidate as well. The
+  // bench calibrates on the third, and the first capture decides.
   function automatic void settle_obs_origin();
     longint earlier;
     longint later;
-    longint guess;
-    earlier = orx_third_high > core_third ? orx_third_high : core_third;
-    later = orx_third_high > core_fourth ? orx_third_high : core_fourth;
-    guess = orx_third_high > core_guess ? orx_third_high : core_guess;
+    earlier = orx_third_high > core_second ? orx_third_high : core_second;
+    later = orx_third_high > core_third ? orx_third_high : core_third;
     obs_origin[0] = earlier;
     obs_origin[1] = later;
     obs_origins = earlier == later ? 1 : 2;
-    obs_guess = (obs_origins == 2 && guess == later) ? 1 : 0;
+    obs_guess = obs_origins - 1;
     obs_origin_known = 1'b1;
     if (obs_origins == 2)
       note($sformatf("observation index 0 is orx_clk edge %0d or %0d; calibrating on %0d", earlier, later,
                      obs_origin[obs_guess]));
   endfunction
 
-  always @(posedge orx_clk) begin
+  always @(posedge observation_clock) begin
     longint now_slot;
     logic [3:0] selected;
     longint next;
@@ -706,22 +738,19 @@ module vitreous_dpd_tb;
     end else begin
       orx_high_edges = 0;
     end
-    if (core_released) begin
-      if (orx_edges_after_core < 8) begin
-        orx_edges_after_core++;
-        if (orx_edges_after_core == 3)
-          core_third = orx_edge;
-        if (orx_edges_after_core == 4)
-          core_fourth = orx_edge;
-      end
-      if (core_p2_time >= 0.0 && $realtime > core_p2_time && orx_edges_after_p2 < 8) begin
-        orx_edges_after_p2++;
-        if (orx_edges_after_p2 == 3)
-          core_guess = orx_edge;
-      end
+    if (core_released && core_end_time >= 0.0 && $realtime > core_end_time && orx_edges_after_core < 8) begin
+      orx_edges_after_core++;
+      if (orx_edges_after_core == 2)
+        core_second = orx_edge;
+      if (orx_edges_after_core == 3)
+        core_third = orx_edge;
     end
-    if (!obs_origin_known && orx_third_high >= 0 && core_fourth >= 0 && core_guess >= 0)
+    if (!obs_origin_known && orx_third_high >= 0 && core_third >= 0)
       settle_obs_origin();
+
+    // In test mode the tap model counts the same scan_clk edge, so read the slot after it
+    if (test_mode)
+      #(DRIVE_DELAY / 2.0);
     now_slot = ref_slot;
     selected = tap_register;
 
@@ -1043,14 +1072,14 @@ module vitreous_dpd_tb;
     logic slot;
     logic good;
     logic done;
-    logic [2:0] candidates;
-    logic [2:0] matched;
+    logic [4:0] candidates;
+    logic [4:0] matched;
   } capture_t;
 
   capture_t captures[$];
   logic [63:0] candidate_beat [longint];
   longint candidate_origin [longint];
-  longint candidate_calibration [longint];
+  longint candidate_reference [longint];
   longint candidate_diag [longint];
   longint candidate_shift [longint];
   longint candidate_measured [longint];
@@ -1116,7 +1145,7 @@ module vitreous_dpd_tb;
   function automatic void handle_status(logic [63:0] first, logic [63:0] second);
     capture_t record;
     write_t offset_entry;
-    longint cid, g0, h0, key, settle, take_low, take_high, selected_at, shift, measured;
+    longint cid, g0, h0, g, reference, key, settle, take_low, take_high, selected_at, shift, measured;
     int length, divider, expected_code, origin_count;
     logic ref_bad, offset_ok, settle_ok, obs_bad [2];
     longint diag_values [$];
@@ -1136,7 +1165,7 @@ module vitreous_dpd_tb;
     record.epoch = obs_epoch;
     record.end_cycle = cycle + 1;
     length = 64 << record.lcode;
-    divider = record.mode ? 4 : 2;
+    divider = reference_divider(record.mode);
     status_count++;
     note($sformatf("CAPTURE_STATUS seq %0d code %0d branch %0d length %0d array %0d %s start %0d/%0d",
                    record.seq, record.code, record.branch, length, record.array, record.mode ? "F2" : "F1",
@@ -1298,23 +1327,33 @@ module vitreous_dpd_tb;
         if (obs_bad[o])
           continue;
         h0 = obs_origin[o] + longint'(record.obs0);
-        shift = obs_response[h0 % RING] - g0;
-        for (int n = 1; n < length; n++)
-          if (obs_response[(h0 + n) % RING] - (g0 + n) != shift || obs_branch[(h0 + n) % RING] != record.branch)
-            shift = NO_DELTA;
-        foreach (diag_values[index]) begin
-          key = cid * 8 + record.candidates;
-          load_capture(g0, h0, length);
-          model_diag = diag_values[index];
-          model_solve();
-          for (int k = 0; k < 16; k++)
-            candidate_beat[key * 16 + k] = model_beat(k);
-          candidate_origin[key] = obs_origin[o];
-          candidate_calibration[key] = offset_entry.origin;
-          candidate_diag[key] = diag_values[index];
-          candidate_shift[key] = offset_entry.delta + obs_origin[o] - offset_entry.origin;
-          candidate_measured[key] = shift;
-          record.candidates++;
+        for (int r = 0; r < ref_origins; r++) begin
+          reference = ref_origin_low + r;
+          g = reference + longint'(record.n0);
+          if (ref_tag[(g + length - 1) % RING] != g + length - 1)
+            continue;
+          shift = obs_response[h0 % RING] - g;
+          for (int n = 1; n < length; n++)
+            if (obs_response[(h0 + n) % RING] - (g + n) != shift || obs_branch[(h0 + n) % RING] != record.branch)
+              shift = NO_DELTA;
+          foreach (diag_values[index]) begin
+            if (record.candidates == CANDIDATES) begin
+              fail("more candidates for the expected coefficients than the bench keeps");
+              break;
+            end
+            key = cid * CANDIDATES + record.candidates;
+            load_capture(g, h0, length);
+            model_diag = diag_values[index];
+            model_solve();
+            for (int k = 0; k < 16; k++)
+              candidate_beat[key * 16 + k] = model_beat(k);
+            candidate_origin[key] = obs_origin[o];
+            candidate_reference[key] = reference;
+            candidate_diag[key] = diag_values[index];
+            candidate_shift[key] = offset_entry.delta + obs_origin[o] - reference - offset_entry.origin;
+            candidate_measured[key] = shift;
+            record.candidates++;
+          end
         end
       end
       if (record.candidates == 0)
@@ -1365,14 +1404,16 @@ module vitreous_dpd_tb;
     matched_count = 0;
     matched = -1;
     for (int c = 0; c < captures[cid].candidates; c++) begin
-      key = cid * 8 + c;
+      key = cid * CANDIDATES + c;
       wrong = 0;
       for (int k = 0; k < 16; k++)
         if (packet_beats[k + 1] != candidate_beat[key * 16 + k])
           wrong++;
       if (wrong == 0) begin
-        if (matched >= 0 && candidate_origin[key] != candidate_origin[cid * 8 + matched])
+        if (matched >= 0 && candidate_origin[key] != candidate_origin[cid * CANDIDATES + matched])
           fail("the coefficients match two observation origins");
+        if (matched >= 0 && candidate_reference[key] != candidate_reference[cid * CANDIDATES + matched])
+          fail("the coefficients match two reference origins");
         if (matched < 0)
           matched = c;
         matched_count++;
@@ -1382,7 +1423,7 @@ module vitreous_dpd_tb;
     captures[cid].done_cycle = cycle + 1;
     outstanding--;
     if (matched < 0) begin
-      key = cid * 8;
+      key = cid * CANDIDATES;
       wrong = 0;
       for (int k = 0; k < 16; k++) begin
         if (packet_beats[k + 1] != candidate_beat[key * 16 + k]) begin
@@ -1395,8 +1436,8 @@ module vitreous_dpd_tb;
       fail($sformatf("sequence %0d: %0d of 16 coefficients differ from the model", captures[cid].seq, wrong));
       return;
     end
-    captures[cid].matched = matched[2:0];
-    key = cid * 8 + matched;
+    captures[cid].matched = matched[4:0];
+    key = cid * CANDIDATES + matched;
 
     // Alignment of the observation to the reference
     if (candidate_measured[key] == NO_DELTA)
@@ -1416,6 +1457,19 @@ module vitreous_dpd_tb;
       obs_origins = 1;
       obs_guess = 0;
     end
+    if (captures[cid].epoch == obs_epoch && ref_origins > 1) begin
+      if (candidate_reference[key] != ref_origin) begin
+        origin_corrections++;
+        note($sformatf("reference index 0 was ref_clk_out edge %0d, not %0d; OBS_OFFSET must be written again",
+                       5 + candidate_reference[key] - ref_origin_low, 5 + ref_origin - ref_origin_low));
+      end else begin
+        note($sformatf("reference index 0 was ref_clk_out edge %0d, as calibrated",
+                       5 + ref_origin - ref_origin_low));
+      end
+      ref_origin = candidate_reference[key];
+      ref_origin_low = ref_origin;
+      ref_origins = 1;
+    end
     fold_latency[captures[cid].lcode > 1 ? 2 : captures[cid].lcode] = cycle - captures[cid].status_cycle;
   endfunction
 
@@ -1424,48 +1478,48 @@ module vitreous_dpd_tb;
     longint target;
     target = cycle + count;
     while (cycle < target)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
   endtask
 
   task automatic orx_cycles(int count);
-    repeat (count) @(posedge orx_clk);
+    repeat (count) @(posedge observation_clock);
     #(DRIVE_DELAY);
   endtask
 
   task automatic drain_commands();
     while (command_queue.size() > 0 || s_axis_tvalid)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
   endtask
 
   task automatic wait_answers();
     drain_commands();
     while (answers.size() > 0)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
   endtask
 
   task automatic wait_statuses(longint count);
     while (status_count < count)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
   endtask
 
   task automatic wait_coefficients(longint count);
     while (coefficient_count < count)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
   endtask
 
   task automatic wait_selected(int branch);
     while (tap_register != branch[3:0])
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
   endtask
 
   function automatic longint predicted_start(longint settle);
-    return sel_change_slot[sel_change_slot.size() - 1] + settle / (mode_f2 ? 4 : 2) + 2;
+    return sel_change_slot[sel_change_slot.size() - 1] + settle / reference_divider(mode_f2) + 2;
   endfunction
 
   // Commands
@@ -1599,7 +1653,7 @@ module vitreous_dpd_tb;
     logic [7:0] tag;
     tag = command(OP_READ, address, 32'd0);
     while (!read_done[tag])
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
     value = read_value[tag];
   endtask
@@ -1614,12 +1668,13 @@ module vitreous_dpd_tb;
   // Calibrate the loop delay and write OBS_OFFSET
   longint calibrated_offset = 0;
   longint calibrated_origin = 0;
+  longint calibrated_reference = 0;
 
   task automatic calibrate();
     longint h, origin, first, value;
     logic stable;
     while (!(ref_origin_known && obs_origin_known) || orx_edge < orx_moved_edge + 2 * loop_delay + 24)
-      @(posedge orx_clk);
+      @(posedge observation_clock);
     for (int attempt = 0; attempt < 400; attempt++) begin
       origin = obs_origin[obs_guess];
       stable = 1'b1;
@@ -1635,9 +1690,10 @@ module vitreous_dpd_tb;
       if (stable) begin
         calibrated_offset = first;
         calibrated_origin = origin;
+        calibrated_reference = ref_origin;
         return;
       end
-      @(posedge orx_clk);
+      @(posedge observation_clock);
     end
     fail("the loop delay does not settle");
   endtask
@@ -1649,7 +1705,9 @@ module vitreous_dpd_tb;
     value = (calibrated_offset + delta) & 64'hffff_ffff;
     tag = new_tag();
     mirror_offset = value[31:0];
-    push_beat({OP_WRITE, tag, REG_OBS_OFFSET, value[31:0]}, 1'b1, LOG_OFFSET, value, delta, calibrated_origin);
+    // Log both origins of the calibration as one difference, which is all the alignment check needs
+    push_beat({OP_WRITE, tag, REG_OBS_OFFSET, value[31:0]}, 1'b1, LOG_OFFSET, value, delta,
+              calibrated_origin - calibrated_reference);
     note($sformatf("OBS_OFFSET %0d (loop delay %0d%s)", $signed(value[31:0]), loop_delay,
                    delta == 0 ? "" : $sformatf(", shifted by %0d", delta)));
     drain_commands();
@@ -1699,9 +1757,8 @@ module vitreous_dpd_tb;
     orx_period = 2.0 * core_period;
     ref_origin_known = 1'b0;
     obs_origin_known = 1'b0;
+    core_second = -1;
     core_third = -1;
-    core_fourth = -1;
-    core_guess = -1;
     obs_epoch++;
   endfunction
 
@@ -1716,10 +1773,9 @@ module vitreous_dpd_tb;
     core_rst_n = 1'b1;
     core_released = 1'b1;
     core_edges_after_release = 0;
-    core_p2_time = -1.0;
+    core_end_time = -1.0;
     ref_edges_after_release = 0;
     orx_edges_after_core = 0;
-    orx_edges_after_p2 = 0;
   endtask
 
   task automatic assert_orx_reset();
@@ -1781,16 +1837,17 @@ module vitreous_dpd_tb;
     step_to("power-on reset");
     bench_core_reset();
     orx_rst_n = 1'b0;
-    fork
-      orx_generator(core_period * 0.87);
-    join_none
+    if (!test_mode)
+      fork
+        orx_generator(core_period * 0.87);
+      join_none
     cycles(80);
     release_core_reset();
     judging = 1'b1;
     orx_cycles(10);
     release_orx_reset();
     while (notices < 1)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
     void'(command(OP_NOP, 16'h0000, 32'd0));
     if (length_code >= 0) begin
@@ -1812,8 +1869,34 @@ module vitreous_dpd_tb;
 
   task automatic wait_done(longint cid);
     while (!captures[cid].done)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
+  endtask
+
+  // Bounded waits, which end the run when a capture or its packet is lost
+  task automatic wait_statuses_within(longint count, longint limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (status_count < count && cycle < deadline)
+      @(posedge block_clock);
+    #(DRIVE_DELAY);
+    if (status_count < count) begin
+      fail($sformatf("%s gave no CAPTURE_STATUS within %0d cycles", what, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_done_within(longint cid, longint limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (captures[cid].good && !captures[cid].done && cycle < deadline)
+      @(posedge block_clock);
+    #(DRIVE_DELAY);
+    if (captures[cid].good && !captures[cid].done) begin
+      fail($sformatf("sequence %0d on array %0d was not solved within %0d cycles of the wait", captures[cid].seq,
+                     captures[cid].array, limit));
+      finish_run();
+    end
   endtask
 
   // Capture until one is aligned with the calibrated origin
@@ -2159,7 +2242,7 @@ module vitreous_dpd_tb;
     release_core_reset();
     tag = command(OP_READ, REG_ID, 32'd0);
     while (notices < 2)
-      @(posedge core_clk);
+      @(posedge block_clock);
     wait_answers();
     note("cut packet discarded through its last beat, the next READ answered");
 
@@ -2178,8 +2261,8 @@ module vitreous_dpd_tb;
     ready_percent = 40;
     beats = coefficient_starts;
     while (coefficient_starts == beats)
-      @(posedge core_clk);
-    repeat (5) @(posedge core_clk);
+      @(posedge block_clock);
+    repeat (5) @(posedge block_clock);
     #(DRIVE_DELAY);
     if (packet_count == 0)
       fail("the coefficient packet ended before the reset");
@@ -2191,7 +2274,7 @@ module vitreous_dpd_tb;
     release_core_reset();
     ready_percent = 100;
     while (notices < 3)
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
     drain_commands();
     read_register(REG_STATUS, status);
@@ -2203,6 +2286,37 @@ module vitreous_dpd_tb;
     void'(command(OP_WRITE, REG_SETTLE, 64));
     set_mode(1'b1, 2.6);
     aligned_capture(9);
+    wait_quiet();
+
+    // Leave array 1's slot 0 as the last one solved, so that the solve
+    // order after the reset cannot lean on what came before it
+    step_to("branches 10 and 11 on arrays 0 and 1, array 1 solved last");
+    cid = status_count;
+    refresh(16'b0000_1100_0000_0000);
+    wait_statuses(cid + 2);
+    wait_done(cid);
+    wait_done(cid + 1);
+    if (captures[cid].array != 0 || captures[cid + 1].array != 1 ||
+        captures[cid + 1].done_cycle < captures[cid].done_cycle)
+      fail("branches 10 and 11 were not solved on arrays 0 and 1 in that order");
+    wait_quiet();
+
+    step_to("core reset, then the first folds on both arrays");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    while (notices < 4)
+      @(posedge block_clock);
+    #(DRIVE_DELAY);
+    void'(command(OP_NOP, 16'h0000, 32'd0));
+    void'(command(OP_WRITE, REG_CAPTURE_LENGTH, 0));
+    void'(command(OP_WRITE, REG_SETTLE, 64));
+    write_offset(0);
+    cid = status_count;
+    refresh(16'b0011_0000_0000_0000);
+    wait_statuses(cid + 2);
+    wait_done_within(cid, SOLVE_LIMIT);
+    wait_done_within(cid + 1, SOLVE_LIMIT);
+    if (captures[cid].array != 0 || captures[cid + 1].array != 1)
+      fail("branches 12 and 13 did not go to arrays 0 and 1");
     wait_quiet();
   endtask
 
@@ -2323,7 +2437,7 @@ module vitreous_dpd_tb;
       ready_percent = 100;
       command_gap_percent = 0;
       while (notices < pattern + 2)
-        @(posedge core_clk);
+        @(posedge block_clock);
       #(DRIVE_DELAY);
       void'(command(OP_NOP, 16'h0000, 32'd0));
       void'(command(OP_WRITE, REG_CAPTURE_LENGTH, 0));
@@ -2399,7 +2513,7 @@ module vitreous_dpd_tb;
     capture(5, p_cid);
     ready_hold = 1'b1;
     while (!(m_axis_tvalid === 1'b1 && m_axis_tdata[63:56] == PACKET_COEFFICIENTS))
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
     presented = cycle;
     packets = coefficient_count;
@@ -2516,7 +2630,7 @@ module vitreous_dpd_tb;
       if (low_run > longest)
         longest = low_run;
     end
-    @(posedge core_clk);
+    @(posedge block_clock);
     #(DRIVE_DELAY);
     note($sformatf("%0d of 40 reads taken while stalled, s_axis_tready low for %0d cycles", commands_accepted - accepted,
                    longest));
@@ -2576,7 +2690,7 @@ module vitreous_dpd_tb;
     longint seen;
     seen = 0;
     forever begin
-      @(posedge core_clk);
+      @(posedge block_clock);
       if (read_on_coefficients && coefficient_starts != seen) begin
         seen = coefficient_starts;
         #(DRIVE_DELAY);
@@ -2645,9 +2759,9 @@ module vitreous_dpd_tb;
     void'(command(OP_WRITE, REG_DIAG_LOAD, 64));
     wait_quiet();
     for (longint index = c1; index <= c4; index++)
-      if (captures[index].good && candidate_diag[index * 8 + captures[index].matched] != (index < c3 ? 64 : 200))
+      if (captures[index].good && candidate_diag[index * CANDIDATES + captures[index].matched] != (index < c3 ? 64 : 200))
         fail($sformatf("sequence %0d folded with DIAG_LOAD %0d", captures[index].seq,
-                       candidate_diag[index * 8 + captures[index].matched]));
+                       candidate_diag[index * CANDIDATES + captures[index].matched]));
 
     step_to("three branches, SETTLE 8000 for the first");
     void'(command(OP_WRITE, REG_SETTLE, 8000));
@@ -2665,7 +2779,7 @@ module vitreous_dpd_tb;
     step_to("hold the first coefficient packet while both arrays fill");
     hold_coefficients = 1'b1;
     while (!(m_axis_tvalid === 1'b1 && m_axis_tdata[63:56] == PACKET_COEFFICIENTS))
-      @(posedge core_clk);
+      @(posedge block_clock);
     #(DRIVE_DELAY);
     presented = cycle;
     release_at = presented + fold_64 + 3000;
@@ -2689,14 +2803,27 @@ module vitreous_dpd_tb;
   // Run: a silent neighbor with one small late peak
   task automatic test_quiet_neighbor();
     longint cid, key, largest, largest_light, value;
-    longint g0, h0;
+    longint g0, h0, edge_slot, edge_cycle, delay;
     start_block(0, 64);
     quiet_branch = 10;
+
+    // Measure the start as the cases run does, so that the peak lands on
+    // the same sample whatever the block's latency from tap_sel
+    step_to("probe capture of branch 9");
+    write_offset(-100000);
+    cycles(200);
+    expected_codes.push_back(3);
+    cid = status_count;
+    refresh_after_ref_edge(9, edge_slot, edge_cycle);
+    wait_statuses(cid + 1);
+    delay = captures[cid].n0_cycle - edge_cycle;
+    write_offset(0);
+    cycles(200);
+
     step_to("branch 9 with a silent neighbor, DIAG_LOAD 64");
     cid = status_count;
-    refresh(16'd1 << 9);
-    wait_selected(9);
-    quiet_peak_slot = predicted_start(64) + 56;
+    refresh_after_ref_edge(9, edge_slot, edge_cycle);
+    quiet_peak_slot = edge_slot + delay / reference_divider(mode_f2) + QUIET_PEAK_SAMPLE;
     wait_statuses(cid + 1);
     wait_done(cid);
     if (!captures[cid].good) begin
@@ -2704,8 +2831,8 @@ module vitreous_dpd_tb;
       return;
     end
     if (ref_word[(quiet_peak_slot) % RING][63:32] != quiet_peak ||
-        quiet_peak_slot >= ref_origin + longint'(captures[cid].n0) + 64)
-      fail("the neighbor's peak is not inside the capture");
+        quiet_peak_slot != ref_origin + longint'(captures[cid].n0) + QUIET_PEAK_SAMPLE)
+      fail($sformatf("the neighbor's peak is not sample %0d of the capture", QUIET_PEAK_SAMPLE));
 
     // Crosstalk terms 9 to 15 from the block, and from the model with DIAG_LOAD 1
     largest = 0;
@@ -2718,7 +2845,7 @@ module vitreous_dpd_tb;
           largest = value;
       end
     end
-    key = cid * 8 + captures[cid].matched;
+    key = cid * CANDIDATES + captures[cid].matched;
     g0 = ref_origin + longint'(captures[cid].n0);
     h0 = candidate_origin[key] + longint'(captures[cid].obs0);
     load_capture(g0, h0, 64);
@@ -2739,6 +2866,53 @@ module vitreous_dpd_tb;
       fail($sformatf("a crosstalk coefficient of %0.4f with a silent neighbor", largest / 65536.0));
     quiet_branch = -1;
     wait_quiet();
+  endtask
+
+  // Run: the block on scan_clk alone, with test_mode high and scan_en low
+  longint scan_edges_followed = 0;
+
+  always @(scan_clk) begin
+    if (test_mode && judging) begin
+      #(DRIVE_DELAY);
+      if (core_released && core_edges_after_release >= 2) begin
+        if (ref_clk_out !== scan_clk)
+          fail($sformatf("ref_clk_out is %b while scan_clk is %b in test mode", ref_clk_out, scan_clk));
+        else
+          scan_edges_followed++;
+      end
+    end
+  end
+
+  task automatic test_test_mode();
+    longint cid;
+    longint corrections;
+    start_block(0, 64);
+
+    step_to("registers read on scan_clk");
+    for (int address = 0; address < 6; address++)
+      void'(command(OP_READ, address[15:0], 32'd0));
+    check_status(32'h0000_0004, 32'hffff_00ff);
+    wait_answers();
+
+    // The observation side runs on scan_clk only, since orx_clk is held high
+    step_to("capture of branch 3 on scan_clk");
+    cid = status_count;
+    corrections = origin_corrections;
+    refresh(16'd1 << 3);
+    wait_statuses_within(cid + 1, 4000, "the capture of branch 3");
+    wait_done_within(cid, SOLVE_LIMIT);
+    if (origin_corrections != corrections) begin
+      step_to("capture of branch 3 again, with OBS_OFFSET written again");
+      write_offset(0);
+      cid = status_count;
+      refresh(16'd1 << 3);
+      wait_statuses_within(cid + 1, 4000, "the second capture of branch 3");
+      wait_done_within(cid, SOLVE_LIMIT);
+    end
+    wait_quiet();
+    note($sformatf("ref_clk_out followed scan_clk over %0d edges", scan_edges_followed));
+    if (scan_edges_followed < 1000)
+      fail("too few scan_clk edges were checked at ref_clk_out");
   endtask
 
   // Verdict
@@ -2794,10 +2968,10 @@ module vitreous_dpd_tb;
     next_slot[0] = 1'b0;
     next_slot[1] = 1'b0;
     reset_registers();
-    watchdog_cycles = test_name == "workload" ? 1700000 : 600000;
+    watchdog_cycles = test_name == "workload" ? 1700000 : test_name == "test_mode" ? 200000 : 600000;
     note($sformatf("seed %0d, loop delay %0d samples, core_clk %0.5f ns", seed, loop_delay, core_period));
 
-    @(posedge core_clk);
+    @(posedge block_clock);
     #(DRIVE_DELAY);
     case (test_name)
       "workload": test_workload();
@@ -2811,6 +2985,7 @@ module vitreous_dpd_tb;
       "stream_errors": test_stream_errors();
       "collisions": test_collisions();
       "quiet_neighbor": test_quiet_neighbor();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
