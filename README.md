@@ -33,7 +33,7 @@ estimate.
 | Refresh of 16 branches | 1,277,951 cycles | 1,214,234 cycles with SETTLE at 8,000 | bench `test=workload` under `signoff run --only bench` |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | `tests/array/run.sh` |
 | Cells | about 52,000 (ceiling 104,000) | 135,331 synthesized | synthesis (`runs/synthesis_arithmetic.rst`) |
-| Bench, coverage, mutants | all pass | pass: 11 runs, coverage 90% bars met, mutants above both bars | `signoff run --only lock,design,bench,coverage,mutants` |
+| Bench, coverage, mutants | all pass | pass: 12 runs in 20.5 s, coverage bars met, mutants 27 of 30 and 19 of 20 caught (bars 26 and 14) | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## What is closed and what is open
 
@@ -45,7 +45,7 @@ Closed:
 - The bit-exact reference model and ten committed cases, checked against a
   floating-point solve.
 - The whole RTL at `ROTATION_CELLS` = 3, its unit tests, and the top-level
-  bench, whose eleven runs pass on RTL in about 18 s and agree with the
+  bench, whose twelve runs pass on RTL in about 21 s and agree with the
   reference model on every case.
 - Constraints for f1, f2 and shift, and the flow through detailed placement,
   with placed core_clk slack within 5 ps of the period at the slow corner.
@@ -66,45 +66,10 @@ Open:
 - The factor keeps no fraction bits, so high-order coefficients of signals
   far below full scale carry errors of several percent (see the
   specification, Basis terms).
-- Five mutants survived the first draw (clock mux reset, orx test mux,
-  a basis product bit, the back-substitution slot pointer, the basis
-  DIAG_LOAD latch). The draw still passes both bars.
-
-## Building and testing
-
-You need the tools of the chip machine on `PATH`: `signoff` (the sign-off
-command, which judges every check and is the only source of SIGNOFF PASS),
-OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout and Python 3 with NumPy, and OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`.
-
-The test command, which CI runs, is:
-
-    make ci
-
-It runs the reference model's self-test, every unit test, the sign-off
-command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`),
-the four-state reset simulation and the mode-switch simulation on RTL, the
-flow from synthesis through global placement with its constraint, macro and
-supply checks, `signoff run --early` on the placed database, and the
-floorplan and scan target check. `make place` builds through detailed
-placement and `make report-place` writes the placed timing by mode. Every
-stage writes its database under `build/` and runs again only when the
-content of its inputs changes.
-
-## Repository
-
-| Folder | Contents |
-| --- | --- |
-| `doc/` | Specification, interface, unit boundaries, design review |
-| `rtl/` | The RTL, one module per file |
-| `models/` | Simulation model of the two-port macro |
-| `model/` | Bit-exact reference model in Python and the case generator |
-| `tb/` | Self-checking top-level testbench and its pending list |
-| `tests/` | Unit tests by unit, committed cases in `tests/cases/` |
-| `sim/` | Four-state reset, mode-switch and scan shift simulations |
-| `constraints/` | SDC for f1, f2, shift and the implementation |
-| `flow/` | Synthesis and implementation stages |
-| `scripts/` | Floorplan, clock and Vt checks |
-| `signoff/` | Sign-off configuration, locked limits, pending list |
-| `runs/` | Run table, run records, layout picture |
+- Three mutants of the current draw survive without a test. Two were shown
+  by proof to change no output (the clock mux's own reset, bit 35 of a basis
+  product). The third moves the moment at which a fold takes DIAG_LOAD from
+  the basis generator forming the first element to the array accepting it,
+  which the interface does not yet pin down. A fourth, which raises the limit
+  of c in array 1 by 8, needs a rounded c above 1.0 together with a large
+  factor element, and no run reaches that.
