@@ -465,7 +465,9 @@ Requests that meet
    * - SETTLE written while a capture settles
      - The settle that is running keeps its value.
    * - DIAG_LOAD written during a fold
-     - The fold keeps the value latched at its first row.
+     - The fold keeps the value latched when the basis generator forms the
+       first element of its first row. A write after that applies from the
+       next fold.
    * - ``m_axis_tready`` held low
      - Nothing is lost. Solved slots wait, then the arrays wait for a free
        slot, then captures wait for a free array. Command reads wait for
