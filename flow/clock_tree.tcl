@@ -3,6 +3,53 @@
 source [file dirname [info script]]/common.tcl
 set_thread_count 4
 set flow_corners {slow fast}
+
+# Repair the tree's timing, in the session that the build below starts
+if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
+    read_libraries
+    read_db $project/build/clock_tree/tree.odb
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+
+    # Read the constraints with both divided clocks and propagated clocks
+    set clock_tree_built 1
+    read_constraints
+    estimate_parasitics -placement
+    report_clock_latency
+    puts "clock tree: before repair"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+
+    # Legalize the tree buffers
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Repair setup, then hold with a margin, at both corners
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+    repair_timing -setup -skip_pin_swap -verbose
+    repair_timing -hold -hold_margin 15 -verbose
+
+    # Legalize the repairs
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    puts "clock tree: after repair"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    report_design_area
+
+    save_stage clock_tree
+    return
+}
+
+# Build the tree on the stitched placement
 open_stage scan_stitch
 set block [ord::get_db_block]
 set database [ord::get_db]
@@ -280,39 +327,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $swapped buffers above the leaves now BUFx12_ASAP7_75t_SL"
 
-# Read the constraints again with both divided clocks and propagated clocks
-set clock_tree_built 1
-set ref_clock_f2_deferred 0
-read_constraints
-estimate_parasitics -placement
-report_clock_latency
-puts "clock tree: before repair"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-# Legalize the tree buffers
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-estimate_parasitics -placement
-
-# Repair setup, then hold with a margin, at both corners
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_timing -setup -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 15 -verbose
-
-# Legalize the repairs
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-puts "clock tree: after repair"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
-
-save_stage clock_tree
+# Save the tree and repair it in a fresh session. In this one, the timer
+# kept latencies of several nanoseconds on pins that the edits above had
+# reconnected, and repair chased paths that did not exist.
+file mkdir $project/build/clock_tree
+write_db $project/build/clock_tree/tree.odb
+exec env CLOCK_TREE_REPAIR=1 openroad -no_init -exit [file normalize [info script]] >@ stdout 2>@ stderr

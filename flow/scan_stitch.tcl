@@ -64,6 +64,14 @@ set flops {}
 set tree_count [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+
+    # Keep the divider flops out of the chains. Their outputs generate
+    # ref_clk, so no hold buffer can go on them, and the tree stage clocks
+    # them from an early tap that the next flop of a chain cannot follow.
+    if {[regexp {^u_clock_reset\.u_divider\.} [$inst getName]]} {
+        puts "scan: [$inst getName] left out of the chains"
+        continue
+    }
     set tree [clock_tree_of [[$inst findITerm CLK] getNet]]
     if {$tree eq ""} {
         error "scan flop [$inst getName] is not clocked from a test mux"
