@@ -73,3 +73,42 @@ Open:
   which the interface does not yet pin down. A fourth, which raises the limit
   of c in array 1 by 8, needs a rounded c above 1.0 together with a large
   factor element, and no run reaches that.
+
+## Building and testing
+
+You need the tools of the chip machine on `PATH`: `signoff` (the sign-off
+command, which judges every check and is the only source of SIGNOFF PASS),
+OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout and Python 3 with NumPy, and OpenROAD-flow-scripts with the ASAP7
+platform in `$FLOW_HOME`.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the reference model's self-test, every unit test, the sign-off
+command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`),
+the four-state reset simulation and the mode-switch simulation on RTL, the
+flow from synthesis through global placement with its constraint, macro and
+supply checks, `signoff run --early` on the placed database, and the
+floorplan and scan target check. `make place` builds through detailed
+placement and `make report-place` writes the placed timing by mode. Every
+stage writes its database under `build/` and runs again only when the
+content of its inputs changes.
+
+## Repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | Specification, interface, unit boundaries, design review |
+| `rtl/` | The RTL, one module per file |
+| `models/` | Simulation model of the two-port macro |
+| `model/` | Bit-exact reference model in Python and the case generator |
+| `tb/` | Self-checking top-level testbench and its pending list |
+| `tests/` | Unit tests by unit, committed cases in `tests/cases/` |
+| `sim/` | Four-state reset, mode-switch and scan shift simulations |
+| `constraints/` | SDC for f1, f2, shift and the implementation |
+| `flow/` | Synthesis and implementation stages |
+| `scripts/` | Floorplan, clock and Vt checks |
+| `signoff/` | Sign-off configuration, locked limits, pending list |
+| `runs/` | Run table, run records, layout picture |
