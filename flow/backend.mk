@@ -1,5 +1,8 @@
 # Back-end stages, included by the Makefile after its stage settings
 
+# Read from the clock tree on; it has no effect before the chains are stitched
+SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
+
 .PHONY: scan_stitch clock_tree global_route detail_route final backend
 .PHONY: clock-report vt-share
 
@@ -10,17 +13,17 @@ scan_stitch: detail_place
 
 clock_tree: scan_stitch
 	$(STAGE) clock_tree build/clock_tree/$(DESIGN).odb \
-	    "flow/clock_tree.tcl $(COMMON) $(IMPL_SDC) build/scan_stitch/$(DESIGN).odb" \
+	    "flow/clock_tree.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/scan_stitch/$(DESIGN).odb" \
 	    $(OPENROAD) flow/clock_tree.tcl
 
 global_route: clock_tree
 	$(STAGE) global_route build/global_route/$(DESIGN).odb \
-	    "flow/global_route.tcl $(COMMON) $(IMPL_SDC) build/clock_tree/$(DESIGN).odb" \
+	    "flow/global_route.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/clock_tree/$(DESIGN).odb" \
 	    $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
 	$(STAGE) detail_route build/detail_route/$(DESIGN).odb \
-	    "flow/detail_route.tcl $(COMMON) $(IMPL_SDC) build/global_route/$(DESIGN).odb" \
+	    "flow/detail_route.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/global_route/$(DESIGN).odb" \
 	    $(OPENROAD) flow/detail_route.tcl
 
 # Fill, the final database, GDS and netlist

@@ -14,6 +14,7 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     # Read the constraints with both divided clocks and propagated clocks
     set clock_tree_built 1
     read_constraints
+    read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
     estimate_parasitics -placement
     report_clock_latency
     puts "clock tree: before repair"
@@ -46,7 +47,7 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     report_design_area
 
     save_stage clock_tree
-    return
+    exit
 }
 
 # Build the tree on the stitched placement

@@ -6,6 +6,7 @@ set flow_corners {slow fast}
 open_stage clock_tree
 set clock_tree_built 1
 read_constraints
+read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
 set_wire_rc -clock -layer M5
 file mkdir $project/build/global_route
 

@@ -11,11 +11,11 @@ gds = "build/final/vitreous_dpd.gds"
 # Modes, main mode first
 [[mode]]
 name = "f1"
-sdc = ["constraints/vitreous_dpd_f1.sdc"]
+sdc = ["constraints/vitreous_dpd_f1.sdc", "constraints/vitreous_dpd_scan_hops.sdc"]
 
 [[mode]]
 name = "f2"
-sdc = ["constraints/vitreous_dpd_f2.sdc"]
+sdc = ["constraints/vitreous_dpd_f2.sdc", "constraints/vitreous_dpd_scan_hops.sdc"]
 
 [[mode]]
 name = "shift"
