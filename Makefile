@@ -109,5 +109,9 @@ sim-rtl:
 	bash sim/run_reset_xcheck.sh
 	bash sim/run_mode_switch.sh
 
+# Every stage to GDS, then the sign-off command and the block's own checks
+signoff: final
+	bash scripts/signoff.sh
+
 # Everything that CI runs
 ci: model-test unit-tests function sim-rtl ci-flow

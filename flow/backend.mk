@@ -4,7 +4,7 @@
 SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
 
 .PHONY: scan_stitch clock_tree global_route detail_route final backend
-.PHONY: clock-report vt-share
+.PHONY: clock-report vt-share report-layout
 
 scan_stitch: detail_place
 	$(STAGE) scan_stitch build/scan_stitch/$(DESIGN).odb \
@@ -41,3 +41,7 @@ clock-report:
 
 vt-share:
 	VT_ODB=$(or $(ODB),build/final/$(DESIGN).odb) $(OPENROAD) scripts/vt_share.tcl
+
+# Picture of the routed layout
+report-layout:
+	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=$(or $(STAGE_NAME),final) $(OPENROAD) flow/report_layout.tcl

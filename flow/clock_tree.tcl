@@ -30,7 +30,10 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
 
     # Repair setup, then hold with a margin, at both corners
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-    repair_timing -setup -skip_pin_swap -verbose
+    # Repair the worst endpoint for at most 100 iterations. At 140,000 cells
+    # an iteration takes about 7 s, and the unbounded repair had run 35
+    # minutes with the worst slack still near -30 ps.
+    repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 100 -verbose
     repair_timing -hold -hold_margin 15 -verbose
 
     # Legalize the repairs

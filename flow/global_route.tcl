@@ -42,7 +42,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $project/build/global_route/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -verbose
+# Repair the worst paths only, as after the tree
+repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
@@ -54,3 +55,7 @@ report_progress "after repair"
 report_design_area
 
 save_stage global_route
+
+# Write the netlist early, since routing changes no connection and the
+# netlist simulations take longer than detailed route
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $project/build/global_route/$design.v
