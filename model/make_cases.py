@@ -147,6 +147,21 @@ def case_full_scale(seed, length):
     return own, neighbor, obs
 
 
+def case_silent_tail(seed, length, last, gain):
+    # Silence the own signal after sample last. In the later rows x(0) is
+    # zero while d(0) rests where the Newton step rounds c to 65537.
+    random = Random(seed)
+
+    def part():
+        magnitude = 3000.0 + 1095.0 * random.uniform()
+        return -magnitude if random.next() & 1 else magnitude
+
+    own = [complex(part(), part()) if n <= last else 0j for n in range(length)]
+    neighbor = wideband(random, length, 2000.0)
+    obs = [gain * x + 0.3 * u for x, u in zip(own, neighbor)]
+    return quantize(own), quantize(neighbor), quantize(obs)
+
+
 # Each case: name, builder, DIAG_LOAD, comparison against floating point
 # (excited: factor, coefficients and fit; fit: fit only; none: report only)
 CASES = [
@@ -158,6 +173,7 @@ CASES = [
     ('quiet_neighbor', lambda: case_quiet_neighbor(31, 64, 6000.0), 64, 'fit'),
     ('quiet_neighbor_diag1', lambda: case_quiet_neighbor(31, 64, 6000.0), 1, 'fit'),
     ('full_scale', lambda: case_full_scale(41, 64), 64, 'none'),
+    ('silent_tail', lambda: case_silent_tail(108, 64, 44, 7.9), 64, 'fit'),
     ('amplifier_ring_512', lambda: case_amplifier_ring(51, 512, 0.2), 64, 'excited'),
     ('wideband_512_diag1', lambda: case_wideband(52, 512, 6000.0, 4000.0), 1, 'fit'),
 ]

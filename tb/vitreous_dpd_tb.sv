@@ -31,6 +31,13 @@ module vitreous_dpd_tb;
   localparam longint REFRESH_GOAL = 1277952;
   localparam longint QUIET_LIMIT = 1024;
   localparam longint QUIET_PEAK_SAMPLE = 59;
+  localparam logic [31:0] DIAG_SETTLING = 300;
+  localparam logic [31:0] DIAG_WAITING = 500;
+  // Array 0 takes a capture as soon as the last sample of its previous fold
+  // is read, one row interval before that fold's last row goes in. The new
+  // first row is then formed about 320 cycles after tap_sel changes and
+  // waits for a free row set until about 530 cycles after the change.
+  localparam longint FIRST_ROW_WAIT = 420;
 
   // Bench timing and sizes
   localparam real SAMPLE_LEAD = 0.05;
@@ -828,6 +835,7 @@ module vitreous_dpd_tb;
   longint vector_d;
   longint vector_y;
   int vector_k;
+  longint vector_overshoots = 0;
 
   function automatic void vectoring(longint d, longint xi, longint xq);
     longint s, m, a, y0, h, t, u, y;
@@ -845,6 +853,8 @@ module vitreous_dpd_tb;
     t = (y0 * y0) >> 16;
     u = (h * t) >> 18;
     y = (y0 * (196608 - u)) >>> 17;
+    if (rnd(d * y, 18 - k) > 65536)
+      vector_overshoots++;
     vector_c = limit(rnd(d * y, 18 - k), -(64'sd1 <<< 62), 65536);
     vector_si = limit(rnd(xi * y, 18 - k), -65536, 65536);
     vector_sq = limit(rnd(xq * y, 18 - k), -65536, 65536);
@@ -1981,6 +1991,8 @@ module vitreous_dpd_tb;
     return 1'b1;
   endfunction
 
+  longint case_overshoots [string];
+
   function automatic void check_case_with_model(string name);
     int length;
     longint diag;
@@ -2001,7 +2013,9 @@ module vitreous_dpd_tb;
       model_y_q[n] = longint'($signed(case_samples[n][15:0]));
     end
     model_diag = diag;
+    vector_overshoots = 0;
     model_solve();
+    case_overshoots[name] = vector_overshoots;
     wrong = 0;
     for (int k = 0; k < 16; k++) begin
       expected = {case_expected[1 + k][63:32], case_expected[1 + k][31:0]};
@@ -2035,8 +2049,8 @@ module vitreous_dpd_tb;
       end
     end
     if (wrong == 0)
-      note($sformatf("case %s (%0d samples, DIAG_LOAD %0d): model agrees on coefficients%s", name, length, diag,
-                     factor_words));
+      note($sformatf("case %s (%0d samples, DIAG_LOAD %0d): model agrees on coefficients%s, c rounds above 65536 in %0d vectorings",
+                     name, length, diag, factor_words, vector_overshoots));
     else
       fail($sformatf("case %s: %0d values differ from the reference model", name, wrong));
   endfunction
@@ -2082,8 +2096,8 @@ module vitreous_dpd_tb;
     refresh(16'd1 << branch);
   endtask
 
-  longint case_cid [2];
-  logic [63:0] case_coefficients [2][16];
+  longint case_cid [3];
+  logic [63:0] case_coefficients [3][16];
 
   task automatic place_case(string name, int branch, int which);
     int length;
@@ -2149,6 +2163,7 @@ module vitreous_dpd_tb;
   endtask
 
   task automatic test_cases();
+    longint cid;
     step_to("bench model against the committed cases");
     check_all_cases();
     start_block(0, 64);
@@ -2158,6 +2173,17 @@ module vitreous_dpd_tb;
     place_case("full_scale", 11, 1);
     check_case_result("amplifier", 0);
     check_case_result("full_scale", 1);
+
+    // Keep array 0 busy with a capture of branch 5, so that the case
+    // goes to array 1, whose limit of c it exercises
+    step_to("branch 5 on array 0, then case silent_tail placed at a capture on array 1");
+    if (!case_overshoots.exists("silent_tail") || case_overshoots["silent_tail"] == 0)
+      fail("case silent_tail does not round c above 65536 in the bench model");
+    capture(5, cid);
+    place_case("silent_tail", 12, 2);
+    if (captures[cid].array != 0 || (case_cid[2] >= 0 && captures[case_cid[2]].array != 1))
+      fail("branch 5 and case silent_tail did not go to arrays 0 and 1");
+    check_case_result("silent_tail", 2);
     void'(command(OP_WRITE, REG_DIAG_LOAD, 64));
     wait_quiet();
   endtask
@@ -2701,9 +2727,24 @@ module vitreous_dpd_tb;
     end
   end
 
+  // Solve a capture's recorded samples again with another DIAG_LOAD and
+  // compare the block's coefficients with the result
+  function automatic logic coefficients_with_diag(longint cid, longint diag);
+    longint key;
+    key = cid * CANDIDATES + captures[cid].matched;
+    load_capture(candidate_reference[key] + longint'(captures[cid].n0),
+                 candidate_origin[key] + longint'(captures[cid].obs0), 64 << captures[cid].lcode);
+    model_diag = diag;
+    model_solve();
+    for (int k = 0; k < 16; k++)
+      if (received_beat[cid * 16 + k] != model_beat(k))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Run: requests that meet on one branch, array, register or port
   task automatic test_collisions();
-    longint c1, c2, c3, c4, w, v, x, presented, release_at, fold_64;
+    longint c1, c2, c3, c4, w, v, x, presented, release_at, fold_64, selected_at, late_write;
     start_block(0, 2000);
     read_on_coefficients = 1'b1;
     ready_percent = 70;
@@ -2778,6 +2819,21 @@ module vitreous_dpd_tb;
 
     step_to("hold the first coefficient packet while both arrays fill");
     hold_coefficients = 1'b1;
+
+    // Branch 6 goes to array 0 while branch 4 still folds there
+    step_to("DIAG_LOAD written while branch 6 settles, and again while its first row waits for array 0");
+    wait_selected(6);
+    selected_at = cycle;
+    void'(command(OP_WRITE, REG_DIAG_LOAD, DIAG_SETTLING));
+    cycles(selected_at + FIRST_ROW_WAIT - cycle);
+    void'(command(OP_WRITE, REG_DIAG_LOAD, DIAG_WAITING));
+    drain_commands();
+    late_write = write_log[write_log.size() - 1].cycle;
+    if (status_count <= x || late_write <= captures[x].status_cycle)
+      fail("branch 6 had not ended its capture when DIAG_LOAD was written the second time");
+    else
+      note($sformatf("DIAG_LOAD %0d written %0d cycles after tap_sel changed and %0d after the capture status",
+                     DIAG_WAITING, late_write - selected_at, late_write - captures[x].status_cycle));
     while (!(m_axis_tvalid === 1'b1 && m_axis_tdata[63:56] == PACKET_COEFFICIENTS))
       @(posedge block_clock);
     #(DRIVE_DELAY);
@@ -2787,6 +2843,21 @@ module vitreous_dpd_tb;
     hold_coefficients = 1'b0;
     wait_statuses(x + 1);
     wait_quiet();
+    for (longint index = w; index <= v; index++)
+      if (captures[index].good && candidate_diag[index * CANDIDATES + captures[index].matched] != 64)
+        fail($sformatf("sequence %0d folded with DIAG_LOAD %0d, not 64", captures[index].seq,
+                       candidate_diag[index * CANDIDATES + captures[index].matched]));
+    if (captures[x].good) begin
+      if (candidate_diag[x * CANDIDATES + captures[x].matched] != DIAG_SETTLING)
+        fail($sformatf("sequence %0d folded with DIAG_LOAD %0d, not %0d as written before its first row",
+                       captures[x].seq, candidate_diag[x * CANDIDATES + captures[x].matched], DIAG_SETTLING));
+      if (coefficients_with_diag(x, DIAG_WAITING))
+        fail($sformatf("sequence %0d has the coefficients of DIAG_LOAD %0d, written after its first row was formed",
+                       captures[x].seq, DIAG_WAITING));
+      else
+        note($sformatf("sequence %0d kept DIAG_LOAD %0d over the write of %0d while its first row waited",
+                       captures[x].seq, DIAG_SETTLING, DIAG_WAITING));
+    end
     if (captures[x].array != 0 || captures[v].array != 1)
       fail("the held branches did not go to arrays 0 and 1");
     else if (captures[x].end_cycle + fold_64 < release_at) begin
