@@ -7,3 +7,7 @@ first placement,detailed placement,f1 slow placement parasitics ideal clocks,-19
 placement with stream ports on their own reset copy,detailed placement,f1 slow placement parasitics ideal clocks,-4.9,-6.3,7.7,not routed,not routed,17614,137542,first_placement.rst
 placement with stream ports on their own reset copy,detailed placement,f2 slow placement parasitics ideal clocks,-4.9,-6.3,7.7,not routed,not routed,17614,137542,first_placement.rst
 placement with stream ports on their own reset copy,detailed placement,shift slow placement parasitics ideal clocks,1486.5,0.0,7.7,not routed,not routed,17614,137542,first_placement.rst
+scan stitch by location,scan stitch,none,,,,not routed,not routed,,137558,scan_stitch.rst
+clock tree with scan hops timed,clock tree (stopped in repair),impl both corners placement parasitics,,,-257.7,not routed,not routed,,,clock_tree.rst
+clock tree with unbounded setup repair,clock tree (stopped after 35 min),impl both corners placement parasitics,-31.7,,,not routed,not routed,,140490,clock_tree.rst
+clock tree with scan hops excepted,clock tree,impl both corners placement parasitics,-21.6,-2288.1,-161.0,not routed,not routed,25274,155083,clock_tree.rst

@@ -74,6 +74,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set clock_tree_built 1
 read_sdc $project/constraints/vitreous_dpd_$mode.sdc
+read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
 
 # Extract a routed database, estimate a placed one
 set routed 0
