@@ -1,7 +1,7 @@
 # Detailed route
 
 source [file dirname [info script]]/common.tcl
-set_thread_count 8
+set_thread_count 12
 open_stage global_route
 file mkdir $project/build/detail_route
 

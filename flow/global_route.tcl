@@ -42,8 +42,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $project/build/global_route/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-# Repair the worst paths only, as after the tree
-repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 100 -verbose
+# Repair the worst endpoint for 30 iterations, the big misses that routed
+# wires add, and leave the rest to the run record
+repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 30 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
