@@ -554,7 +554,10 @@ module vitreous_dpd_tb;
     selected = (tap_sel_time == $realtime) ? tap_sel_before : tap_sel;
     if ($isunknown(selected))
       selected = '0;
-    if (selected != tap_register) begin
+    // Count no change until the ref_clk domain has left its reset, since
+    // tap_sel holds its power-up value until then and a change to 0 there is
+    // no selection
+    if (selected != tap_register && core_released && ref_edges_after_release > 5) begin
       sel_change_cycle.push_back(cycle);
       sel_change_slot.push_back(ref_slot);
       sel_change_value.push_back(selected);
