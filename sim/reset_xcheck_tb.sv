@@ -135,6 +135,8 @@ module reset_xcheck_tb;
   // concatenations wider than 64 bits.
   logic known_window = 1'b0;
   int unknown_violations = 0;
+  logic [6:0] unknown_seen = 7'd0;
+  logic [7:0] scan_out_unknown = 8'd0;
 
   logic receiving = 1'b0;
   realtime release_time = 0.0;
@@ -148,6 +150,12 @@ module reset_xcheck_tb;
     end
     if (known_window && unknown) begin
       unknown_violations++;
+      unknown_seen |= {(^s_axis_tready) === 1'bx, (^m_axis_tvalid) === 1'bx, (^m_axis_tlast) === 1'bx,
+                       (^m_axis_tdata) === 1'bx, (^tap_sel) === 1'bx, (^ref_clk_out) === 1'bx,
+                       (^scan_out) === 1'bx};
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        scan_out_unknown[bit_index] |= (scan_out[bit_index] !== 1'b0 && scan_out[bit_index] !== 1'b1);
+      end
       if (unknown_violations <= 5) begin
         $display("  at %0.3f ns (%s): s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b, tap_sel %b, ref_clk_out %b, scan_out %b, m_axis_tdata %h",
                  $realtime, where, s_axis_tready, m_axis_tvalid, m_axis_tlast, tap_sel, ref_clk_out, scan_out,
@@ -155,6 +163,26 @@ module reset_xcheck_tb;
       end
     end
   endtask
+
+  // Name the outputs seen unknown, with the unknown scan_out bits
+  function automatic string unknown_names();
+    string names;
+    string labels [0:6];
+    labels = '{"s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tdata", "tap_sel", "ref_clk_out", "scan_out"};
+    names = "";
+    for (int output_index = 0; output_index < 7; output_index++) begin
+      if (unknown_seen[6 - output_index]) begin
+        names = {names, names == "" ? "" : ", ", labels[output_index]};
+      end
+    end
+    if (unknown_seen[0]) begin
+      names = $sformatf("%s (bits %b)", names, scan_out_unknown);
+    end
+    if (names == "") begin
+      return "none";
+    end
+    return names;
+  endfunction
 
   always @(s_axis_tready or m_axis_tvalid or m_axis_tlast or m_axis_tdata or tap_sel or ref_clk_out or scan_out) begin
     #0;
@@ -232,6 +260,8 @@ module reset_xcheck_tb;
 
     // Open the known window after the settling time
     unknown_violations = 0;
+    unknown_seen = 7'd0;
+    scan_out_unknown = 8'd0;
     repeat (SETTLE_CYCLES) @(posedge core_clk);
     #0.001;
     known_window = 1'b1;
@@ -272,7 +302,8 @@ module reset_xcheck_tb;
     exchange(1);
     repeat (100) @(posedge core_clk);
     verdict(unknown_violations == 0,
-            $sformatf("reset 1: control outputs known after settling (%0d violations)", unknown_violations));
+            $sformatf("reset 1: control outputs known after settling (%0d violations, unknown: %s)", unknown_violations,
+                      unknown_names()));
 
     // Observation reset alone, in mid-traffic
     orx_rst_n = 1'b0;
@@ -282,7 +313,8 @@ module reset_xcheck_tb;
     send({8'h02, 8'h33, 16'h0006, 32'd0});
     repeat (100) @(posedge core_clk);
     verdict(unknown_violations == 0,
-            $sformatf("observation reset alone: control outputs stay known (%0d violations)", unknown_violations));
+            $sformatf("observation reset alone: control outputs stay known (%0d violations, unknown: %s)",
+                      unknown_violations, unknown_names()));
 
     // Core reset asserted between clock edges, with an answer pending
     fork
@@ -295,7 +327,8 @@ module reset_xcheck_tb;
     exchange(2);
     repeat (100) @(posedge core_clk);
     verdict(unknown_violations == 0,
-            $sformatf("reset 2: control outputs known after settling (%0d violations)", unknown_violations));
+            $sformatf("reset 2: control outputs known after settling (%0d violations, unknown: %s)", unknown_violations,
+                      unknown_names()));
 
     $display("reset_xcheck: %0d passed, %0d failed", passed, failed);
     $display("BENCH END");

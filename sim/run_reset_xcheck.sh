@@ -129,7 +129,7 @@ if [ "$planted" -eq 1 ]; then
     echo "reset_xcheck: planted faults"
     fault branch_reset_removed rtl/dpd_scheduler.v "/tap_branch <= 4'd0;/d" "known after settling"
     fault ready_not_gated rtl/dpd_stream_rx.v "s/assign s_axis_tready = ready & [^;]*;/assign s_axis_tready = ready;/" \
-        "are 0 from the second"
+        "are 0 from the third"
 fi
 
 finish

@@ -63,6 +63,7 @@ module scan_shift_tb;
     #0;
     $display("scan_shift: %0d chains, longest %0d flops, %0d shift cycles of %0.1f ns", CHAINS, LONGEST, edges,
              SCAN_PERIOD);
+    $fflush;
 
     // Hold shift mode for a few cycles before the pattern
     repeat (HOLD_CYCLES) begin
@@ -86,6 +87,7 @@ module scan_shift_tb;
       end
       if (edge_number % 500 == 0) begin
         $display("scan_shift: %0d of %0d cycles", edge_number, edges);
+        $fflush;
       end
     end
 
