@@ -5,11 +5,9 @@ set_thread_count 12
 open_stage global_route
 file mkdir $project/build/detail_route
 
-# Route on the global route's layers and guides
+# Route on the global route's guides, within the layers that open_stage sets
 set drc_report $project/build/detail_route/drc.rpt
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $drc_report \
     -drc_report_iter_step 5 \
     -verbose 1

@@ -143,18 +143,19 @@ proc group_trees {order} {
     return $grouped
 }
 
-# Move a synchronizer's first stage off the end of a chain. Its output
-# would otherwise reach scan_out, a path that the crossing checks reject.
-proc move_synchronizer_off_end {order} {
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [string match *sync_0* [[lindex $order $end 0] getName]]} {
-        incr end -1
+# End a chain on its last flop whose synchronous reset overrides its enable
+# ($_SDFF_ or $_SDFFE_, not $_SDFFCE_), so that scan_out is known once the
+# reset is over. A synchronizer's first stage never ends a
+# chain, since its output would reach scan_out, which the crossing checks
+# reject.
+proc end_on_reset_flop {order} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index 0] getName]
+        if {[regexp {\$_SDFFE?_} $name] && ![string match *sync_0* $name]} {
+            return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        }
     }
-    if {$end == [llength $order] - 1} {
-        return $order
-    }
-    set tail [lrange $order $end+1 end]
-    return [concat [lrange $order 0 $end-1] $tail [list [lindex $order $end]]]
+    error "no flop with a synchronous reset in a chain of [llength $order]"
 }
 
 # Net driven by an output pin, made if the pin has none
@@ -183,7 +184,7 @@ if {$buffer_master eq "NULL" || $lockup_master eq "NULL"} {
 set chain_lines {}
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set order [move_synchronizer_off_end [group_trees [snake_order [lindex $strips $chain]]]]
+    set order [end_on_reset_flop [group_trees [snake_order [lindex $strips $chain]]]]
 
     # Buffer scan_in at its pin
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
