@@ -38,3 +38,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, and the RTL ties scan_out low"
+
+# Lockup latches that the scan stitch adds between clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each latch holds a chain's bit for half a shift cycle where the chain passes to another clock tree"
+
+# Crossings between core_clk and orx_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_capture.u_fifo.write_gray", "u_obs_capture.u_fifo.write_pointer[3]"]
+reason = "Gray write pointer of the observation FIFO into two core_clk stages; its top bit equals the binary pointer's top bit, which synthesis merged with it"
+
+[[crossing]]
+scheme = "reset"
+from = ["orx_rst_n"]
+to = ["u_clock_reset.u_orx_reset_core_sync.u_sync.sync_0"]
+reason = "the observation reset enters the core_clk domain through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.core_reset"]
+reason = "the core reset enters the orx_clk domain through the observation reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_capture.u_fifo.storage"]
+to = ["u_obs_capture.u_fifo.read_data"]
+reason = "the core side reads a FIFO word only at addresses behind the synchronized Gray write pointer, two core_clk cycles after it was written"
