@@ -1,0 +1,91 @@
+Global route
+============
+
+The global route stage (``flow/global_route.tcl``) routed the clock-tree
+database of the second clock-tree run on M2 to M7 with an adjustment of 0.25,
+then repaired slew, setup (worst endpoint, 30 iterations) and hold (15 ps
+margin) at the slow and fast corners with global-route parasitics. It took
+4,360 s, of which pin access was about 25 minutes on four threads.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1003781        428724           42.71%             0 /  0 /  0
+   M3             1356940        527328           38.86%             0 /  0 /  0
+   Total          5946795       1260725           21.20%             0 /  0 /  0
+   [INFO RSZ-0046] Found 491 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 466 hold buffers.
+
+.. list-table:: Implementation constraints, both corners
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - After the clock tree, placement parasitics
+     - -21.6 ps
+     - -2,288 ps
+     - -161.0 ps
+     - -12,857 ps
+   * - After global route, before repair
+     - -83.4 ps
+     - -24,215 ps
+     - -156.4 ps
+     - -12,660 ps
+   * - After repair (stage database)
+     - -72.1 ps
+     - -17,611 ps
+     - -6.7 ps
+     - -6.7 ps
+
+There is no overflow, and M2 is the busiest layer at 43%, so detailed route
+was started on this database. The setup misses are the 18-bit products and
+accumulators of the rotation cells and boundary units, the same paths that
+missed by 4.9 ps with ideal clocks after placement. The clock tree added
+about 30 ps of skew against them, and global-route wires another 50 ps. The
+remaining hold misses of the clock-tree stage were the observation FIFO's
+crossings in shift, which repair here mended with the 466 buffers.
+
+Partial sign-off on this database
+---------------------------------
+
+``signoff run`` with a copy of the configuration that names this database
+(``--only structure,rtl,crossings,placement,macros,grid,sdc,constrained,exceptions,clocks``)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and action
+   * - placement, macros
+     - pass
+     -
+   * - structure
+     - fail, 8 latches not listed
+     - the scan lockup latches, now under ``[[allow]]``; passes 7 of 7 on rerun
+   * - crossings
+     - fail, 270 crossings with no entry
+     - the FIFO pointer, both resets and the FIFO words, now listed; passes 8 of
+       8 on rerun
+   * - grid
+     - fail, 39,124 supply pins on no net
+     - cells added by the tree and repair; the final stage runs
+       ``global_connect``
+   * - rtl, equiv
+     - not run
+     - they read the final database, which did not exist
+   * - clocks, sdc, constrained, exceptions
+     - not run
+     - extraction found no routed net on a globally routed database
+
+``signoff run --only gatesim`` on the synthesized netlist passed 12 of 13
+items once the bench ignored tap_sel changes during the ref_clk domain's
+reset. Before that fix the workload failed with random and all-ones
+power-up states, because the bench took tap_sel's move from its power-up
+value to 0 for a selection of branch 0. The thirteenth item needs the final
+netlist.
