@@ -11,29 +11,32 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 
 ![Placed design, density by bin, run first placement](runs/first_placement.png)
 
-**Status: not signed off.** The design is placed, not yet given a clock tree
-or routed, so the sign-off command has not been run whole. The figures below
-come from commit d30bc3e (RTL unchanged since ad67fe7) and the runs named in
-each row. Placed timing uses ideal clocks and placement parasitics, and every
-figure through the SRAMs rests on their typical-only Liberty and is an
-estimate.
+**Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
+322.70 um, H 161.35 um, bounding box 52,068 um2). The flow has run through
+global route. Its databases come from the committed scripts except the scan
+stitch, which ran before commit a675eda made the chains end on reset flops.
+The whole sign-off run (`make signoff`) has not yet been made, so
+`signoff/pending` lists the misses measured so far and every check not yet
+run. Every figure through
+the SRAMs rests on their typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, f1 | 0 ps | -4.9 ps (core_clk, TNS -6.3 ps), placed, ideal clocks | first placement (`runs/first_placement.rst`) |
-| Setup at SS, f2 | 0 ps | -4.9 ps (core_clk), placed, ideal clocks | first placement |
-| Setup at SS, shift | 0 ps | +1486.5 ps, placed, ideal clocks | first placement |
-| Hold at SS and FF, all modes | 0 ps | not measured: no clock tree yet | |
-| Skew within each domain | 80 ps | not measured: no clock tree yet | |
-| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | not measured: no clock tree yet | |
-| SLVT share | 25% | 21.4% after placement repair | first placement |
+| Setup at SS, f1 and f2 | 0 ps | -72.1 ps (TNS -17,611 ps), implementation constraints, global-route parasitics | global route (`runs/global_route.rst`) |
+| Hold at SS and FF, all modes | 0 ps | -6.7 ps (one endpoint), implementation constraints, global-route parasitics | global route |
+| Setup at SS, shift | 0 ps | +1486.5 ps, placed, ideal clocks | first placement (`runs/first_placement.rst`) |
+| Skew within each domain | 80 ps | core_clk 80.2 ps (SS), ref_clk 11.3 ps, orx_clk 7.0 ps | clock tree, second run (`runs/clock_tree.rst`) |
+| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 510.7 ps (SS) and 335.5 ps (FF), orx_clk 189.3 ps, ref_clk 428.3 ps (SS, f1) | clock tree, second run |
+| SLVT share | 25% | 20.6% after the clock tree | clock tree, second run |
 | Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
-| Static IR drop per rail | 3% | not measured | |
-| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases, next capture bit-exact (RTL; a netlist from before the last RTL change also passed) | `sim/run_mode_switch.sh` |
+| Static IR drop per rail | 3% | not measured: needs the final database | |
+| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases, next capture bit-exact, on RTL and on the stitched netlist (149 min in Icarus) | `sim/run_mode_switch.sh` |
+| Scan shift through every chain | all 8 | 8 of 8 on the stitched netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` |
+| No unknown control output after reset | none | 14 of 14 on the stitched netlist with chains ending on reset flops | `sim/run_reset_xcheck.sh` |
 | Refresh of 16 branches | 1,277,951 cycles | 1,214,234 cycles with SETTLE at 8,000 | bench `test=workload` under `signoff run --only bench` |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | `tests/array/run.sh` |
-| Cells | about 52,000 (ceiling 104,000) | 135,331 synthesized | synthesis (`runs/synthesis_arithmetic.rst`) |
-| Bench, coverage, mutants | all pass | pass: 12 runs in 20.5 s, coverage bars met, mutants 27 of 30 and 19 of 20 caught (bars 26 and 14) | `signoff run --only lock,design,bench,coverage,mutants` |
+| Cells | about 52,000 (ceiling 104,000) | 135,331 synthesized, 155,083 after the clock tree | synthesis (`runs/synthesis_arithmetic.rst`) |
+| Bench, coverage, mutants | all pass | pass: 12 runs in 23.2 s, lines 99.3%, branches 98.5%, mutants 28 of 30 and 20 of 20 caught (bars 26 and 14) | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## What is closed and what is open
 
@@ -42,37 +45,51 @@ Closed:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`)
   and the design review table (`doc/design_review.rst`), which also carries the
   cases of a second review (S1 to S4).
-- The bit-exact reference model and ten committed cases, checked against a
-  floating-point solve.
-- The whole RTL at `ROTATION_CELLS` = 3, its unit tests, and the top-level
-  bench, whose twelve runs pass on RTL in about 21 s and agree with the
-  reference model on every case.
-- Constraints for f1, f2 and shift, and the flow through detailed placement,
-  with placed core_clk slack within 5 ps of the period at the slow corner.
-- The four-state reset simulation and the mode-switch simulation on RTL.
+- The bit-exact reference model and eleven committed cases, checked against
+  a floating-point solve.
+- The whole RTL at `ROTATION_CELLS` = 3, frozen at 396b706, with its unit
+  tests and the top-level bench, whose twelve runs pass on RTL and agree with
+  the reference model on every case. Coverage and mutants run in CI.
+- Constraints for f1, f2 and shift, with the scan hops between functional
+  clocks excepted in `constraints/vitreous_dpd_scan_hops.sdc`.
+- Scan stitching, clock trees and global route with no overflow.
+- The scan shift, four-state reset and mode-switch simulations on the
+  stitched netlist, each seen to fail on a planted fault.
+- Structure and crossings pass on the global-route database, and gatesim
+  passes every run on the synthesized netlist.
 
-Open:
+Open (`signoff/pending` has a row for each measured miss):
 
+- The full `make signoff` run. Detailed route, fill, GDS and the sign-off
+  command with every check have not yet completed, and no run has started
+  from a clean checkout. The routed database in progress was built before
+  the scan chains were made to end on reset flops, so it will still show
+  `scan_out` unknown after reset; the next pass from the scan stitch onward
+  carries the fix.
+- Setup misses by 72 ps at global route on the products and accumulators of
+  the rotation cells and boundary units, which missed by 4.9 ps with ideal
+  clocks.
+- core_clk insertion is 161 ps over its limit at the slow corner and its skew
+  0.2 ps over, and ref_clk insertion 8 ps over. The core_clk pin sits at
+  x = 37 um, far from the middle of the registers, and the gated array trees
+  are seven buffers deep.
+- In shift, scan_clk reaches the orx_clk tree 250 ps before the core_clk
+  tree, and hold repair pays for it with buffers on the observation
+  crossings. A delayed scan_clk leg into the orx_clk and ref_clk test muxes
+  would remove the cause.
 - Size. Synthesis gives 135,331 cells against the estimate of about 52,000,
-  and the outline grew to 322.70 by 161.35 um. Most of the excess is the
-  registers that the architecture asks for (two row sets and (c, s) queues in
-  every cell, two diagonal and reciprocal sets in every boundary unit) and
-  the multipliers. P = 3 stays, as the nearer of the two sizes.
-- Clock trees, hold repair, routing, fill, GDS and the whole sign-off run.
-  The scan chains are swapped but not stitched, so the scan shift simulation
-  has only run on generated chains.
+  and the chains hold 1,935 flops each against the plan's 1,100. Most of the
+  excess is the registers that the architecture asks for (two row sets and
+  (c, s) queues in every cell, two diagonal and reciprocal sets in every
+  boundary unit) and the multipliers. P = 3 stays, as the nearer of the two
+  sizes.
 - The macros have no power rings: rings broke the grid into islands, and the
-  core straps now run over the macros. The IR drop analysis will decide.
+  core straps now run over the macros. IR drop has not been analysed.
 - The factor keeps no fraction bits, so high-order coefficients of signals
   far below full scale carry errors of several percent (see the
   specification, Basis terms).
-- Three mutants of the current draw survive without a test. Two were shown
-  by proof to change no output (the clock mux's own reset, bit 35 of a basis
-  product). The third moves the moment at which a fold takes DIAG_LOAD from
-  the basis generator forming the first element to the array accepting it,
-  which the interface does not yet pin down. A fourth, which raises the limit
-  of c in array 1 by 8, needs a rounded c above 1.0 together with a large
-  factor element, and no run reaches that.
+- Two mutants of the current draw survive, and both were shown by proof to
+  change no output (the clock mux's own reset, bit 35 of a basis product).
 
 ## Building and testing
 
@@ -95,6 +112,18 @@ floorplan and scan target check. `make place` builds through detailed
 placement and `make report-place` writes the placed timing by mode. Every
 stage writes its database under `build/` and runs again only when the
 content of its inputs changes.
+
+`make signoff` builds every stage to GDS (`build/final/`) and runs
+`scripts/signoff.sh`: the sign-off command with every check in f1, f2 and
+shift at the slow and fast corners, then the block's own checks on the final
+database and netlist. Those are the scan shift through every chain, the
+four-state reset simulation, the mode-switch netlist simulation, the clock
+insertion and skew by domain, mode and corner (`scripts/clock_report.tcl`),
+the SLVT share (`scripts/vt_share.tcl`) and the utilization of the L
+(`scripts/check_floorplan.tcl`). Each writes its log and status to
+`build/signoff_checks/`, and the script fails unless all pass and the command
+says SIGNOFF PASS. It takes several hours: the mode-switch netlist run alone
+took 149 minutes in Icarus. `make report-layout` draws the routed layout.
 
 ## Repository
 
