@@ -112,8 +112,13 @@ the rectangle, or 13 W^2 / 30. Nothing is placed or routed in the notch.
 
 At 54% utilization of the L, the planned sizes give an L of 26,190 um2, so W
 is about 246 um and H about 123 um. The outline is derived again from the
-synthesized area by the floorplan stage, and the README gives the measured
-figures.
+synthesized area by the floorplan stage.
+
+The RTL is frozen at commit 396b706. Its synthesized netlist has 135,331
+cells and 16,057 um2 of cells, and at 54% utilization of the L the outline is
+W = 322.70 um and H = 161.35 um, a bounding box of 52,068 um2 with a core L of
+43,026 um2. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 The floorplan follows the data flow. The control column at the left edge
 holds both streams, the decoder, the registers and the scheduler, next to
@@ -152,8 +157,10 @@ to 24% of cell area.
      - clocks, ``core_rst_n``, test and scan
      - 21
 
-Signals use M1 to M7. The power grid has rails on M1 and M2, straps on M5 to
-M7 and rings over the macros, with its pins on M7.
+Signals use M1 to M7. The power grid has rails on M1 and M2 and straps on M5
+to M7, with its pins on M7. The straps run over the macros, whose M4 supply
+pins are reached from M5. The macros have no rings, because rings split the
+grid into islands that were not connected to the pins.
 
 Clocks
 ------
@@ -320,8 +327,10 @@ receiver change rate. Captures wait until software writes OBS_OFFSET again.
 Scan
 ----
 
-Scan uses eight chains of SDFHx1 flip-flops, about 1,100 each, stitched by
-location after placement, with lockup latches where a chain passes from one
+Scan uses eight chains of SDFHx1 flip-flops, stitched by location after
+placement. The plan of about 1,100 flip-flops a chain assumed about 8,800
+flip-flops, and the frozen RTL has 15,482, so each chain holds 1,935 or
+1,936, with lockup latches where a chain passes from one
 clock tree to another. No chain ends on the first stage of a synchronizer. In
 shift mode ``test_mode`` and ``scan_en`` are high and ``scan_clk`` reaches
 every register through the test muxes. Clock gates are LVT ICG cells behind
