@@ -1,0 +1,34 @@
+Detailed route
+==============
+
+Detailed route (``flow/detail_route.tcl``) started on the global-route
+database, which has no overflow, with 12 threads. Its first start stopped at
+once:
+
+.. code-block:: text
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The layer flags were dropped, since ``open_stage`` already sets the routing
+layers, and the stage was started again.
+
+Pin access took 9 minutes. The first iteration took 29 minutes and ended
+with 41,017 violations, most of them end-of-line keep-outs on M2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41017.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0      0   2811      0    359      0    104      0      3      0      0
+   Metal Spacing      281      0    983      0   1896      0    105      0     10      0      0
+   Short                0      2   3473    139    666     13     82      5     29      1     13
+   eolKeepOut           0      0  17205      0   1318      0    412      0     12      0      0
+   [INFO DRT-0267] cpu time = 05:18:26, elapsed time = 00:29:05, memory = 38468.38 (MB), peak = 40790.86 (MB)
+   Total wire length = 757390 um.
+
+The second iteration had reached 31,231 violations at 40% after 11 minutes
+when this record was written. The run had not finished, so no routed
+database, fill, GDS or extraction exists yet, and no routed timing is known.
+
+The router's memory is the limit on this machine: 38 to 42 GB of the 47 GB
+at 12 threads, so the next run should use 8.
