@@ -1,7 +1,8 @@
 # Detailed route
 
 source [file dirname [info script]]/common.tcl
-set_thread_count 12
+# Keep to 8 threads: at 12 the router held up to 42 GB of the machine's 47
+set_thread_count 8
 open_stage global_route
 file mkdir $project/build/detail_route
 

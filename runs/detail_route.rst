@@ -31,4 +31,4 @@ when this record was written. The run had not finished, so no routed
 database, fill, GDS or extraction exists yet, and no routed timing is known.
 
 The router's memory is the limit on this machine: 38 to 42 GB of the 47 GB
-at 12 threads, so the next run should use 8.
+at 12 threads, so the stage now uses 8.
