@@ -13,8 +13,12 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 
 **Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
 322.70 um, H 161.35 um, bounding box 52,068 um2). The flow has run through
-global route. Its databases come from the committed scripts except the scan
-stitch, which ran before commit a675eda made the chains end on reset flops.
+global route, and detailed route was in its second iteration when this
+README was written (`runs/detail_route.rst`). The databases and the figures
+below come from the scripts of commit 464167a and the runs named in each
+row, except the scan stitch of the routed database, which ran before commit
+a675eda made the chains end on reset flops, and the router's thread count
+(12 in that run, 8 now).
 The whole sign-off run (`make signoff`) has not yet been made, so
 `signoff/pending` lists the misses measured so far and every check not yet
 run. Every figure through
