@@ -26,9 +26,16 @@ with 41,017 violations, most of them end-of-line keep-outs on M2:
    [INFO DRT-0267] cpu time = 05:18:26, elapsed time = 00:29:05, memory = 38468.38 (MB), peak = 40790.86 (MB)
    Total wire length = 757390 um.
 
-The second iteration had reached 31,231 violations at 40% after 11 minutes
-when this record was written. The run had not finished, so no routed
-database, fill, GDS or extraction exists yet, and no routed timing is known.
+The second iteration took 32 minutes and left 6,665 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6665.
+   [INFO DRT-0267] cpu time = 05:49:48, elapsed time = 00:32:09, memory = 39565.27 (MB), peak = 42603.10 (MB)
+
+The third iteration had just started when this record was written. The run
+had not finished, so no routed database, fill, GDS or extraction exists yet,
+and no routed timing is known.
 
 The router's memory is the limit on this machine: 38 to 42 GB of the 47 GB
 at 12 threads, so the stage now uses 8.

@@ -12,4 +12,4 @@ clock tree with scan hops timed,clock tree (stopped in repair),impl both corners
 clock tree with unbounded setup repair,clock tree (stopped after 35 min),impl both corners placement parasitics,-31.7,,,not routed,not routed,,140490,clock_tree.rst
 clock tree with scan hops excepted,clock tree,impl both corners placement parasitics,-21.6,-2288.1,-161.0,not routed,not routed,25274,155083,clock_tree.rst
 global route after the second clock tree,global route,impl both corners global-route parasitics,-72.1,-17611.2,-6.7,0,not routed,25425,,global_route.rst
-detailed route on the global-route database,detailed route (iteration 1 of at most 64 when recorded),none,,,,0,41017 after iteration 0,,,detail_route.rst
+detailed route on the global-route database,detailed route (iteration 2 of at most 64 when recorded),none,,,,0,6665 after iteration 1,,,detail_route.rst

@@ -13,8 +13,8 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 
 **Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
 322.70 um, H 161.35 um, bounding box 52,068 um2). The flow has run through
-global route, and detailed route was in its second iteration when this
-README was written (`runs/detail_route.rst`). The databases and the figures
+global route, and detailed route was in its third iteration, with 6,665
+violations left, when this README was written (`runs/detail_route.rst`). The databases and the figures
 below come from the scripts of commit 464167a and the runs named in each
 row, except the scan stitch of the routed database, which ran before commit
 a675eda made the chains end on reset flops, and the router's thread count
