@@ -3,7 +3,7 @@
 # Read from the clock tree on; it has no effect before the chains are stitched
 SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
 
-.PHONY: scan_stitch clock_tree global_route detail_route final backend
+.PHONY: scan_stitch clock_tree global_route detail_route final views backend
 .PHONY: clock-report vt-share report-layout
 
 scan_stitch: detail_place
@@ -32,7 +32,7 @@ final: detail_route
 	    "flow/finish.tcl $(COMMON) build/detail_route/$(DESIGN).odb build/scan/chains.txt" \
 	    $(OPENROAD) flow/finish.tcl
 
-backend: final
+backend: views
 
 # Clock insertion and skew by mode and corner, and the SLVT share, of the
 # final database or of ODB=...
@@ -45,3 +45,9 @@ vt-share:
 # Picture of the routed layout
 report-layout:
 	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=$(or $(STAGE_NAME),final) $(OPENROAD) flow/report_layout.tcl
+
+# Hand-off views: SPEF, LEF, Liberty by mode and corner, netlist, GDS, SDC
+views: final
+	$(STAGE) views build/views/$(DESIGN)_f2_fast.lib \
+	    "flow/views.tcl $(COMMON) constraints/vitreous_dpd_f1.sdc constraints/vitreous_dpd_f2.sdc constraints/vitreous_dpd_shift.sdc $(SCAN_SDC) build/final/$(DESIGN).gds" \
+	    $(OPENROAD) flow/views.tcl

@@ -1,8 +1,10 @@
 # Detailed route
 
 source [file dirname [info script]]/common.tcl
-# Keep to 8 threads: at 12 the router held up to 42 GB of the machine's 47
-set_thread_count 8
+# Ten threads: at 12 the router held up to 42 GB of the machine's 47, and
+# its memory grows with the thread count; ten leave room for the netlist
+# simulations that run beside it
+set_thread_count 10
 open_stage global_route
 file mkdir $project/build/detail_route
 

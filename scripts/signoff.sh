@@ -35,8 +35,8 @@ done
 
 # Start the long checks first
 start_check signoff signoff run signoff/vitreous_dpd.toml -j "$cores" --out build/signoff/vitreous_dpd
-start_check mode_switch bash sim/run_mode_switch.sh --netlist $final.v \
-    --mux-net "${MUX_NET:-u_clock_reset.ref_clock_muxed}"
+# The mode-switch script finds the mux output net in the netlist itself
+start_check mode_switch bash sim/run_mode_switch.sh --netlist $final.v
 start_check scan_shift bash sim/run_scan_shift.sh --netlist $final.v --chains $final.chains
 start_check reset_xcheck bash sim/run_reset_xcheck.sh --netlist $final.v
 
