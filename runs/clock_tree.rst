@@ -204,6 +204,33 @@ built yet.
 The tree is the same as in the first run, so the insertion and skew figures
 above stand (core_clk 510.7 ps slow, ref_clk 428.3 ps slow in F1).
 
+Third run, chains ending on reset flops
+--------------------------------------
+
+The stage ran again on the scan stitch whose chains end on reset flops
+(``make final`` from commit b93bcad, 2,696 s at 4 threads). The tree and its
+figures before repair are those of the second run; repair ended at the same
+place:
+
+.. code-block:: text
+
+   clock tree: before repair
+   worst slack max -143.41
+   worst slack min -308.01
+   [INFO RSZ-0046] Found 9905 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 14586 hold buffers.
+   clock tree: after repair
+   worst slack max -25.23
+   tns max -2345.46
+   worst slack min -160.95
+   tns min -12856.89
+   Design area 25273 um^2 51% utilization.
+
+Most of the 14,586 hold buffers sit on the observation crossings and the
+other paths between the orx_clk or ref_clk tree and the core_clk tree that
+scan_clk clocks in test mode, where the orx_clk tree is about 250 ps early.
+
 What is left
 ------------
 

@@ -89,3 +89,31 @@ reset. Before that fix the workload failed with random and all-ones
 power-up states, because the bench took tap_sel's move from its power-up
 value to 0 for a selection of branch 0. The thirteenth item needs the final
 netlist.
+
+Third run, on the tree of the chains that end on reset flops
+------------------------------------------------------------
+
+``make final`` from commit b93bcad, 4,081 s at 4 threads. Routing left no
+overflow; usage by layer was the same as before to the tenth of a percent:
+
+.. code-block:: text
+
+   M2             1003780        428779           42.72%             0 /  0 /  0
+   M3             1356940        528013           38.91%             0 /  0 /  0
+   Total          5946794       1261281           21.21%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 967669 um
+   global route: after routing
+   worst slack max -83.36
+   tns max -24005.97
+   worst slack min -156.42
+   [INFO RSZ-0032] Inserted 431 hold buffers.
+   global route: after repair
+   worst slack max -74.15
+   tns max -17588.79
+   worst slack min 2.75
+   Design area 25425 um^2 51% utilization.
+
+Hold misses the 15 ps repair margin on some endpoints but is positive (+2.75 ps);
+setup is as in the second run. The netlist that this stage writes is the one
+that detailed route, fill and the final stage keep; the scan shift, reset and
+mode-switch simulations were started on it while detailed route ran.
