@@ -12,6 +12,6 @@ read_db $project/build/$stage/$design.odb
 # and fill, which would cover everything at this scale
 save_image -resolution 0.25 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/Fill cell false} \
+    -display_option [list "Instances/Physical/Fill cell" false] \
     $output/layout_$stage.png
 puts "wrote $output/layout_$stage.png"

@@ -39,3 +39,30 @@ and no routed timing is known.
 
 The router's memory is the limit on this machine: 38 to 42 GB of the 47 GB
 at 12 threads, so the stage now uses 8.
+
+Second run, on the chains that end on reset flops
+-------------------------------------------------
+
+``make final`` from commit b93bcad, on the third global-route database, at
+10 threads. Pin access took 8 minutes, and the router converged after six
+iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40625.
+   [INFO DRT-0267] cpu time = 05:15:20, elapsed time = 00:34:09, memory = 38003.89 (MB), peak = 40074.43 (MB)
+   [INFO DRT-0199]   Number of violations = 6391.
+   [INFO DRT-0267] cpu time = 05:52:05, elapsed time = 00:37:37, memory = 39345.45 (MB), peak = 42139.53 (MB)
+   [INFO DRT-0199]   Number of violations = 5146.
+   [INFO DRT-0199]   Number of violations = 163.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 752474 um.
+   Total number of vias = 1516240.
+   [INFO DRT-0267] cpu time = 16:53:20, elapsed time = 01:50:18, memory = 38648.14 (MB), peak = 42139.53 (MB)
+   detailed route: 0 violations left
+
+The stage took 7,188 s. Ten threads peaked at 42.1 GB, about as much as 12
+had in the first run, so the router's memory here follows the design more
+than the thread count. The final stage (fill, DEF, netlist, GDS) then took
+101 s, and its netlist is byte for byte the global-route stage's.

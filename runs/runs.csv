@@ -15,3 +15,4 @@ global route after the second clock tree,global route,impl both corners global-r
 detailed route on the global-route database,detailed route (iteration 2 of at most 64 when recorded),none,,,,0,6665 after iteration 1,,,detail_route.rst
 clock tree on chains ending on reset flops,clock tree,impl both corners placement parasitics,-25.2,-2345.5,-161.0,not routed,not routed,25273,,clock_tree.rst
 global route on chains ending on reset flops,global route,impl both corners global-route parasitics,-74.2,-17588.8,2.8,0,not routed,25425,157114,global_route.rst
+detailed route on chains ending on reset flops,detailed route,none,,,,0,0 router markers,,,detail_route.rst
