@@ -16,3 +16,4 @@ detailed route on the global-route database,detailed route (iteration 2 of at mo
 clock tree on chains ending on reset flops,clock tree,impl both corners placement parasitics,-25.2,-2345.5,-161.0,not routed,not routed,25273,,clock_tree.rst
 global route on chains ending on reset flops,global route,impl both corners global-route parasitics,-74.2,-17588.8,2.8,0,not routed,25425,157114,global_route.rst
 detailed route on chains ending on reset flops,detailed route,none,,,,0,0 router markers,,,detail_route.rst
+sign-off on the final database of make final,final (GDS),f1 and f2 SS extracted; shift hold at SS,-50.6,-3143,-226.2 (shift; f1 and f2 +4.0),0,0 router markers; drc not ended,,157114,signoff_first_pass.rst

@@ -1,0 +1,120 @@
+First sign-off of the routed block
+==================================
+
+The sign-off command ran on the final database of ``make final`` (commit
+b93bcad; the final netlist is the global-route netlist byte for byte) in
+three parts, each with its own ``--out``, because a single run of every
+check could not finish inside the working session:
+
+- ``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 8``
+  (build/signoff/final_timing)
+- ``--only size,equiv,rtl,gatesim -j 3`` (build/signoff/final_logic)
+- ``--only placement,macros,grid,routing,antenna,power,ir,drc,lvs -j 6``
+  (build/signoff/final_layout)
+
+The structure and crossings checks ran on the global-route database, whose
+netlist is the final one (``--only size,equiv,rtl,structure,crossings,gatesim``,
+of which rtl and gatesim were stopped to leave memory to the router): size
+2 of 2, structure 7 of 7, crossings 8 of 8 and equiv 6 of 6 passed.
+
+Worst slack by mode and corner
+------------------------------
+
+From each session's ``sta.tsv`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - f1
+     - -0.0506
+     - 0.0040
+     - 0.1195
+     - 0.0044
+     - 0.1878
+     - 0.0041
+   * - f2
+     - -0.0506
+     - 0.0040
+     - 0.1195
+     - 0.0044
+     - 0.1878
+     - 0.0041
+   * - shift
+     - 1.9509
+     - -0.2262
+     - 1.8973
+     - -0.1831
+     - 1.8689
+     - -0.1596
+
+The command's own lines (equiv's only failing item is a pending row left
+for a check that then passed; the row is removed):
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 19 items passed, 2206 s
+         fail slew/f1/SS: 89 pins over; worst _150709_/B 0.3709 ns (at most 0.32), _148701_/B 0.3705 ns (at most 0.32)
+   OPEN  slack        46 of 54 items passed, 2215 s
+         fail setup/f1/SS: -0.050599 ns (at least 0), u_array_1.u_boundary.operand_x[0]$_DFFE_PP_/QN to u_array_1.u_boundary.product_3[35]$_DFFE_PP_/D; 223 of 31712 endpoints miss, by 3.143 ns in all
+         fail output_hold/shift/SS: -0.22617 ns (at least 0), scan_clk to ref_clk_out; 1 of 80 endpoints miss, by 0.2262 ns in all
+         fail hold/shift/SS: -0.015798 ns (at least 0), scan_in[6] to u_array_1.g_cell[0].u_cell.macro_read_enable$_SDFF_PP0_/SI; 1 of 31720 endpoints miss, by 0.0158 ns in all
+   PASS  size         2 of 2 items passed, 80 s
+   FAIL  equiv        6 of 7 items passed, 641 s
+         fail pending/*: nothing fails under the pending row vitreous_dpd:equiv:*: remove the row
+
+Setup, f1 and f2 at SS
+----------------------
+
+Setup improved from -74.2 ps at global route to -50.6 ps with extracted
+parasitics; 223 endpoints miss. The worst paths start at the boundary
+units' operand registers and end on their product registers:
+
+.. code-block:: text
+
+   0.4316 ^ u_array_1.u_boundary.operand_x[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   6   21.1488    0.2748    0.1650    0.5967 ^ u_array_1.u_boundary.operand_x[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   ...  29 cells of the 18-bit product ...
+   1.4019 ^ u_array_1.u_boundary.product_3[35]$_DFFE_PP_/D
+   1.3513   data required time
+   -0.0506  slack (VIOLATED)
+
+The operand flop drives six gates and 21 fF with a slew of 275 ps, so its
+clock-to-output is 165 ps, a sixth of the period. The flow's repair keeps
+``SDF*`` cells out of its choices, so it never sizes a scan flop up
+(SDFHx2 to SDFHx4); the next pass should let repair size them, or buffer
+the operand fan-out in the RTL's register stage.
+
+Slew, SS, all modes
+-------------------
+
+89 pins are over the 320 ps limit, up to 371 ps; the worst net,
+``_081739_``, is driven by an AO32x1 into four NOR2 gates. The limits held
+with the flow's global-route estimates and not with extracted wires: repair
+of the design needs a slew margin, or a last repair on the routed database.
+
+Shift
+-----
+
+``ref_clk_out`` was timed as data against the mean scan_clk arrival, while
+it forwards the ref_clk tree's root, which scan_clk drives in shift. The
+shift constraints now create it as a generated clock, as F1 and F2 do
+(commit 7fdf39a); this run predates that. ``scan_in[6]`` misses hold by
+15.8 ps at SS into one scan flop of the first rotation cell, and by
+8.4 ps at FF.
+
+Hold cost of the scan_clk skew
+------------------------------
+
+The observation FIFO's read path in f1 shows what the hold repair on test
+paths costs: 24 BUFx2 hold buffers between ``storage[5][20]`` and
+``read_data[20]``, because in test mode scan_clk reaches the orx_clk tree
+about 250 ps before the core_clk tree. The path still meets its one-period
+bound (0.19 ns of slack), but the 14,586 hold buffers of the clock-tree
+stage come mostly from this skew.

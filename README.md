@@ -9,37 +9,40 @@ commands and coefficients travel as packets on two 64-bit AXI4-Stream ports.
 The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 (1017.25 ps), with ten SRAM macros on an L-shaped outline.
 
-![Placed design, density by bin, run first placement](runs/first_placement.png)
+![Routed design, signal and clock wires over the cells, run make final of commit b93bcad](runs/final_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
-322.70 um, H 161.35 um, bounding box 52,068 um2). The flow has run through
-global route, and detailed route was in its third iteration, with 6,665
-violations left, when this README was written (`runs/detail_route.rst`). The databases and the figures
-below come from the scripts of commit 464167a and the runs named in each
-row, except the scan stitch of the routed database, which ran before commit
-a675eda made the chains end on reset flops, and the router's thread count
-(12 in that run, 8 now).
-The whole sign-off run (`make signoff`) has not yet been made, so
-`signoff/pending` lists the misses measured so far and every check not yet
-run. Every figure through
-the SRAMs rests on their typical-only Liberty and is an estimate.
+322.70 um, H 161.35 um, bounding box 52,068 um2). `make final` from commit
+b93bcad built every stage to GDS: detailed route ended with no router
+violation (`runs/detail_route.rst`). The sign-off command then ran on that
+final database in three parts (`runs/signoff_first_pass.rst`); timing,
+size and equivalence have results, while the layout, deck, rtl and
+gatesim parts had not ended when these figures were written, so
+`signoff/pending` lists them as not ended. A whole `make signoff` run from
+a clean checkout has not been made. After that run, commit 7fdf39a changed
+only the shift constraints (`ref_clk_out` is now a forwarded clock there).
+Every figure through the SRAMs rests on their typical-only Liberty and is an
+estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, f1 and f2 | 0 ps | -72.1 ps (TNS -17,611 ps), implementation constraints, global-route parasitics | global route (`runs/global_route.rst`) |
-| Hold at SS and FF, all modes | 0 ps | -6.7 ps (one endpoint), implementation constraints, global-route parasitics | global route |
-| Setup at SS, shift | 0 ps | +1486.5 ps, placed, ideal clocks | first placement (`runs/first_placement.rst`) |
-| Skew within each domain | 80 ps | core_clk 80.2 ps (SS), ref_clk 11.3 ps, orx_clk 7.0 ps | clock tree, second run (`runs/clock_tree.rst`) |
+| Setup at SS, f1 and f2 | 0 ps | -50.6 ps, 223 of 31,712 endpoints (TNS -3,143 ps), extracted | sign-off on the final database (`runs/signoff_first_pass.rst`) |
+| Hold at SS, TT and FF, f1 and f2 | 0 ps | +4.0 ps (SS), +4.4 ps (TT), +4.1 ps (FF) | sign-off on the final database |
+| Setup and hold, shift | 0 ps | setup +1,869 ps; hold -226 ps at `ref_clk_out` (timed as data; constraint changed after the run) and -15.8 ps at `scan_in[6]` | sign-off on the final database |
+| Slew at SS | 320 ps | 371 ps, 89 pins over | sign-off on the final database |
+| Router violations | 0 | 0 after six iterations | detailed route (`runs/detail_route.rst`) |
+| Skew within each domain | 80 ps | core_clk 80.2 ps (SS), ref_clk 11.3 ps, orx_clk 7.0 ps | clock tree, second run (`runs/clock_tree.rst`); the tree of the third run is the same |
 | Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 510.7 ps (SS) and 335.5 ps (FF), orx_clk 189.3 ps, ref_clk 428.3 ps (SS, f1) | clock tree, second run |
 | SLVT share | 25% | 20.6% after the clock tree | clock tree, second run |
 | Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
-| Static IR drop per rail | 3% | not measured: needs the final database | |
-| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases, next capture bit-exact, on RTL and on the stitched netlist (149 min in Icarus) | `sim/run_mode_switch.sh` |
-| Scan shift through every chain | all 8 | 8 of 8 on the stitched netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` |
-| No unknown control output after reset | none | 14 of 14 on the stitched netlist with chains ending on reset flops | `sim/run_reset_xcheck.sh` |
+| Static IR drop per rail | 3% | not yet measured: the sign-off run of `ir` had not ended | |
+| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases at the mux and at `ref_clk_out`, next capture bit-exact, on the final netlist (8,224 s in Icarus) | `sim/run_mode_switch.sh` (`runs/final_netlist_simulations.rst`) |
+| Scan shift through every chain | all 8 | 8 of 8 on the final netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` |
+| No unknown control output after reset | none | 14 of 14 on the final netlist | `sim/run_reset_xcheck.sh` |
+| Netlist equal to the synthesized one | proved | equiv 6 of 6 items; structure 7 of 7 and crossings 8 of 8 on the same netlist | sign-off (`runs/signoff_first_pass.rst`) |
 | Refresh of 16 branches | 1,277,951 cycles | 1,214,234 cycles with SETTLE at 8,000 | bench `test=workload` under `signoff run --only bench` |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | `tests/array/run.sh` |
-| Cells | about 52,000 (ceiling 104,000) | 135,331 synthesized, 155,083 after the clock tree | synthesis (`runs/synthesis_arithmetic.rst`) |
+| Cells | about 52,000 (ceiling 104,000) | 135,331 synthesized, 157,114 after global route | synthesis (`runs/synthesis_arithmetic.rst`), global route (`runs/global_route.rst`) |
 | Bench, coverage, mutants | all pass | pass: 12 runs in 23.2 s, lines 99.3%, branches 98.5%, mutants 28 of 30 and 20 of 20 caught (bars 26 and 14) | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## What is closed and what is open
@@ -56,31 +59,36 @@ Closed:
   the reference model on every case. Coverage and mutants run in CI.
 - Constraints for f1, f2 and shift, with the scan hops between functional
   clocks excepted in `constraints/vitreous_dpd_scan_hops.sdc`.
-- Scan stitching, clock trees and global route with no overflow.
-- The scan shift, four-state reset and mode-switch simulations on the
-  stitched netlist, each seen to fail on a planted fault.
-- Structure and crossings pass on the global-route database, and gatesim
-  passes every run on the synthesized netlist.
+- Every stage to GDS: scan stitching, clock trees, global route with no
+  overflow, detailed route with no router violation, fill and GDS, and the
+  hand-off views (`make views`: SPEF, abstract LEF, Liberty for f1 and f2 at
+  each corner, netlist, GDS, constraints).
+- The scan shift, four-state reset and mode-switch simulations on the final
+  netlist, each seen to fail on a planted fault in earlier runs.
+- Size, equivalence, structure and crossings pass on the final netlist.
 
-Open (`signoff/pending` has a row for each measured miss):
+Open (`signoff/pending` has a row for each miss and each check not ended):
 
-- The full `make signoff` run. Detailed route, fill, GDS and the sign-off
-  command with every check have not yet completed, and no run has started
-  from a clean checkout. The routed database in progress was built before
-  the scan chains were made to end on reset flops, so it will still show
-  `scan_out` unknown after reset; the next pass from the scan stitch onward
-  carries the fix.
-- Setup misses by 72 ps at global route on the products and accumulators of
-  the rotation cells and boundary units, which missed by 4.9 ps with ideal
-  clocks.
+- Setup misses by 50.6 ps at the slow corner in f1 and f2, on the boundary
+  units' products. The operand flops (SDFHx1) drive 21 fF at 275 ps of
+  slew, and the flow's repair never sizes a scan flop up.
+- 89 pins are over the 320 ps slew limit at the slow corner, up to 371 ps:
+  repair judged slew on global-route estimates with no margin.
+- In shift, `scan_in[6]` misses hold by 15.8 ps. `ref_clk_out` missed by
+  226 ps as data; the shift constraints now time it as a forwarded clock,
+  which the next sign-off run has to confirm.
+- The sign-off parts for layout, decks (drc, lvs), power, IR drop, rtl,
+  gatesim, clocks, sdc, constrained, exceptions and rebuilt had not ended,
+  and the whole `make signoff` from a clean checkout has not been run.
 - core_clk insertion is 161 ps over its limit at the slow corner and its skew
-  0.2 ps over, and ref_clk insertion 8 ps over. The core_clk pin sits at
-  x = 37 um, far from the middle of the registers, and the gated array trees
-  are seven buffers deep.
-- In shift, scan_clk reaches the orx_clk tree 250 ps before the core_clk
-  tree, and hold repair pays for it with buffers on the observation
-  crossings. A delayed scan_clk leg into the orx_clk and ref_clk test muxes
-  would remove the cause.
+  0.2 ps over, and ref_clk insertion 8 ps over (measured after the clock
+  tree; the project's report on the final database had not ended). The
+  core_clk pin sits at x = 37 um, far from the middle of the registers, and
+  the gated array trees are seven buffers deep.
+- In test mode, scan_clk reaches the orx_clk tree about 250 ps before the
+  core_clk tree, and the clock-tree stage inserts 14,586 hold buffers, most
+  of them for it (24 in a row on one FIFO read path). A delayed scan_clk leg
+  into the orx_clk and ref_clk test muxes would remove the cause.
 - Size. Synthesis gives 135,331 cells against the estimate of about 52,000,
   and the chains hold 1,935 flops each against the plan's 1,100. Most of the
   excess is the registers that the architecture asks for (two row sets and
@@ -88,7 +96,7 @@ Open (`signoff/pending` has a row for each measured miss):
   boundary unit) and the multipliers. P = 3 stays, as the nearer of the two
   sizes.
 - The macros have no power rings: rings broke the grid into islands, and the
-  core straps now run over the macros. IR drop has not been analysed.
+  core straps now run over the macros.
 - The factor keeps no fraction bits, so high-order coefficients of signals
   far below full scale carry errors of several percent (see the
   specification, Basis terms).
@@ -127,7 +135,9 @@ the SLVT share (`scripts/vt_share.tcl`) and the utilization of the L
 (`scripts/check_floorplan.tcl`). Each writes its log and status to
 `build/signoff_checks/`, and the script fails unless all pass and the command
 says SIGNOFF PASS. It takes several hours: the mode-switch netlist run alone
-took 149 minutes in Icarus. `make report-layout` draws the routed layout.
+took 137 minutes in Icarus on the final netlist. `make report-layout` draws
+the routed layout, and `make views` writes the hand-off views to
+`build/views/`.
 
 ## Repository
 
