@@ -247,14 +247,36 @@ foreach inst [$block getInsts] {
 }
 result [expr {$plain == 0 && [llength $scan_flops] > 0}] \
     "every rising-edge flop swapped ([llength $scan_flops] SDFH, $plain DFFHQN left)"
+# The net that a scan enable pin hangs on, traced back through buffers,
+# since repair buffers scan_en's fan-out after placement
+proc buffered_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set off_enable 0
 set stitched 0
+set kept_out 0
+set kept_out_stitched 0
 foreach inst $scan_flops {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} { incr off_enable }
-    if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} { incr stitched }
+    if {[buffered_source [[$inst findITerm SE] getNet]] ne $scan_enable} { incr off_enable }
+    set on_chain [expr {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]}]
+    # The stitch keeps the clock divider's flops out of the chains, since
+    # their outputs generate ref_clk
+    if {[regexp {^u_clock_reset\.u_divider\.} [$inst getName]]} {
+        incr kept_out
+        incr kept_out_stitched $on_chain
+    } elseif {$on_chain} {
+        incr stitched
+    }
 }
-result [expr {$off_enable == 0}] "every scan enable on scan_en ($off_enable off)"
+result [expr {$off_enable == 0}] "every scan enable on scan_en, through buffers ($off_enable off)"
 if {$stitched == 0} {
     puts "  info  chains not stitched yet, every SI still on its own D"
 } else {
@@ -263,8 +285,9 @@ if {$stitched == 0} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         if {$net ne "NULL" && [llength [$net getITerms]] > 0} { incr heads }
     }
-    result [expr {$stitched == [llength $scan_flops] && $heads == 8}] \
-        "chains stitched ($stitched of [llength $scan_flops] flops, $heads of 8 scan_in ports used)"
+    set expected [expr {[llength $scan_flops] - $kept_out}]
+    result [expr {$stitched == $expected && $kept_out_stitched == 0 && $heads == 8}] \
+        "chains stitched ($stitched of $expected flops, $kept_out divider flops kept out, $heads of 8 scan_in ports used)"
 }
 
 # Check the routing layers
