@@ -23,6 +23,7 @@ if {[llength $scan_lockups]} {
     foreach launch $functional_groups {
         foreach capture $functional_groups {
             if {$launch ne $capture && [llength $launch] && [llength $capture]} {
+                # A hop through a lockup latch between two functional clocks carries shift data only
                 set_false_path -from $launch -through $scan_lockups -to $capture
             }
         }

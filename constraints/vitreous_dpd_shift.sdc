@@ -14,15 +14,6 @@ create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# ref_clk_out forwards the root of the ref_clk tree, which the test mux
-# drives from scan_clk in this mode. It is a clock at the port, as in F1 and
-# F2, and not data: timed as data, its own clock edge missed hold by 160 ps
-# against the mean scan_clk arrival at the registers.
-create_generated_clock -name ref_clk_out -combinational -master_clock scan_clk \
-    -source [get_ports scan_clk] [get_ports ref_clk_out]
-set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks ref_clk_out]
-set_clock_uncertainty -hold 10 [get_clocks ref_clk_out]
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -50,12 +41,5 @@ set scan_outside [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan_outside -max 3000 $inputs
 set_input_delay {*}$scan_outside -min 0 $inputs
-# Every output but the forwarded clock
-set data_outputs {}
-foreach port [all_outputs] {
-    if {[get_full_name $port] ne "ref_clk_out"} {
-        lappend data_outputs $port
-    }
-}
-set_output_delay {*}$scan_outside -max 3000 $data_outputs
-set_output_delay {*}$scan_outside -min 0 $data_outputs
+set_output_delay {*}$scan_outside -max 3000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]

@@ -15,31 +15,34 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 322.70 um, H 161.35 um, bounding box 52,068 um2). `make final` from commit
 b93bcad built every stage to GDS: detailed route ended with no router
 violation (`runs/detail_route.rst`). The sign-off command then ran on that
-final database in three parts (`runs/signoff_first_pass.rst`); timing,
-size and equivalence have results, while the layout, deck, rtl and
-gatesim parts had not ended when these figures were written, so
-`signoff/pending` lists them as not ended. A whole `make signoff` run from
-a clean checkout has not been made. After that run, commit 7fdf39a changed
-only the shift constraints (`ref_clk_out` is now a forwarded clock there).
-Every figure through the SRAMs rests on their typical-only Liberty and is an
+final database in three parts (`runs/signoff_first_pass.rst`). Timing,
+clocks, constraints, size, equivalence, gatesim, placement, grid, antenna
+and lvs have results; rtl, routing, power, IR drop and drc had not ended
+when these figures were written, so `signoff/pending` lists them as not
+ended. A whole `make signoff` run from a clean checkout has not been made.
+After the run only a comment in `constraints/vitreous_dpd_scan_hops.sdc`
+changed among the flow's inputs. Every figure through the SRAMs rests on their typical-only Liberty and is an
 estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at SS, f1 and f2 | 0 ps | -50.6 ps, 223 of 31,712 endpoints (TNS -3,143 ps), extracted | sign-off on the final database (`runs/signoff_first_pass.rst`) |
 | Hold at SS, TT and FF, f1 and f2 | 0 ps | +4.0 ps (SS), +4.4 ps (TT), +4.1 ps (FF) | sign-off on the final database |
-| Setup and hold, shift | 0 ps | setup +1,869 ps; hold -226 ps at `ref_clk_out` (timed as data; constraint changed after the run) and -15.8 ps at `scan_in[6]` | sign-off on the final database |
+| Setup and hold, shift | 0 ps | setup +1,869 ps; hold -226 ps at `ref_clk_out` and -15.8 ps at `scan_in[6]` (SS) | sign-off on the final database |
+| Clock slew | 60 ps | 86 ps at the two divider flops (TT), every other clock pin within | sign-off on the final database |
 | Slew at SS | 320 ps | 371 ps, 89 pins over | sign-off on the final database |
 | Router violations | 0 | 0 after six iterations | detailed route (`runs/detail_route.rst`) |
-| Skew within each domain | 80 ps | core_clk 80.2 ps (SS), ref_clk 11.3 ps, orx_clk 7.0 ps | clock tree, second run (`runs/clock_tree.rst`); the tree of the third run is the same |
-| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 510.7 ps (SS) and 335.5 ps (FF), orx_clk 189.3 ps, ref_clk 428.3 ps (SS, f1) | clock tree, second run |
-| SLVT share | 25% | 20.6% after the clock tree | clock tree, second run |
+| Skew within each domain | 80 ps | core_clk 77.8 ps (SS), ref_clk 10.0 ps, orx_clk 6.5 ps | `scripts/clock_report.tcl` on the final database |
+| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 464.6 ps (SS) and 303.9 ps (FF), orx_clk 174.4 ps, ref_clk 386.8 ps (SS, f1) | `scripts/clock_report.tcl` on the final database |
+| SLVT share | 25% | 21.4% of 157,114 cells | `scripts/vt_share.tcl` on the final database |
+| Utilization of the L, final | | 58.6% (cells 19,325 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the final database |
 | Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
 | Static IR drop per rail | 3% | not yet measured: the sign-off run of `ir` had not ended | |
 | Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases at the mux and at `ref_clk_out`, next capture bit-exact, on the final netlist (8,224 s in Icarus) | `sim/run_mode_switch.sh` (`runs/final_netlist_simulations.rst`) |
 | Scan shift through every chain | all 8 | 8 of 8 on the final netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` |
 | No unknown control output after reset | none | 14 of 14 on the final netlist | `sim/run_reset_xcheck.sh` |
 | Netlist equal to the synthesized one | proved | equiv 6 of 6 items; structure 7 of 7 and crossings 8 of 8 on the same netlist | sign-off (`runs/signoff_first_pass.rst`) |
+| Bench on the netlists | all pass | gatesim 24 of 24 items on the synthesized and final netlists | sign-off on the final database |
 | Refresh of 16 branches | 1,277,951 cycles | 1,214,234 cycles with SETTLE at 8,000 | bench `test=workload` under `signoff run --only bench` |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | `tests/array/run.sh` |
 | Cells | about 52,000 (ceiling 104,000) | 135,331 synthesized, 157,114 after global route | synthesis (`runs/synthesis_arithmetic.rst`), global route (`runs/global_route.rst`) |
@@ -65,7 +68,9 @@ Closed:
   each corner, netlist, GDS, constraints).
 - The scan shift, four-state reset and mode-switch simulations on the final
   netlist, each seen to fail on a planted fault in earlier runs.
-- Size, equivalence, structure and crossings pass on the final netlist.
+- Size, equivalence, structure, crossings and gatesim pass on the final
+  netlist; placement, grid, antenna and lvs pass on the final database;
+  SLVT share, skew and the floorplan and scan targets pass there too.
 
 Open (`signoff/pending` has a row for each miss and each check not ended):
 
@@ -74,15 +79,20 @@ Open (`signoff/pending` has a row for each miss and each check not ended):
   slew, and the flow's repair never sizes a scan flop up.
 - 89 pins are over the 320 ps slew limit at the slow corner, up to 371 ps:
   repair judged slew on global-route estimates with no margin.
-- In shift, `scan_in[6]` misses hold by 15.8 ps. `ref_clk_out` missed by
-  226 ps as data; the shift constraints now time it as a forwarded clock,
-  which the next sign-off run has to confirm.
-- The sign-off parts for layout, decks (drc, lvs), power, IR drop, rtl,
-  gatesim, clocks, sdc, constrained, exceptions and rebuilt had not ended,
-  and the whole `make signoff` from a clean checkout has not been run.
-- core_clk insertion is 161 ps over its limit at the slow corner and its skew
-  0.2 ps over, and ref_clk insertion 8 ps over (measured after the clock
-  tree; the project's report on the final database had not ended). The
+- In shift, `ref_clk_out` misses output hold by 226 ps, since it leaves the
+  ref_clk tree at its root, about 200 ps before the mean scan_clk arrival
+  at the registers, and `scan_in[6]` misses hold by 15.8 ps. Timing the port
+  as a forwarded clock in shift was tried and reverted: it left the port
+  without the output budget that the limits give every port in shift.
+- The two clock-divider flops see 86 ps of clock slew against 60 ps: their
+  tap buffer stands beside the core_clk test mux.
+- Four scan hops through lockup latches between core_clk and orx_clk are
+  false paths, where sign-off wants a bounded delay, and one scan-hop false
+  path matches no path.
+- The sign-off parts for rtl, routing, power, IR drop, drc and rebuilt had
+  not ended, and the whole `make signoff` from a clean checkout has not been
+  run.
+- core_clk insertion is 465 ps at the slow corner against 350 ps. The
   core_clk pin sits at x = 37 um, far from the middle of the registers, and
   the gated array trees are seven buffers deep.
 - In test mode, scan_clk reaches the orx_clk tree about 250 ps before the
