@@ -102,12 +102,52 @@ of the design needs a slew margin, or a last repair on the routed database.
 Shift
 -----
 
-``ref_clk_out`` was timed as data against the mean scan_clk arrival, while
-it forwards the ref_clk tree's root, which scan_clk drives in shift. The
-shift constraints now create it as a generated clock, as F1 and F2 do
-(commit 7fdf39a); this run predates that. ``scan_in[6]`` misses hold by
-15.8 ps at SS into one scan flop of the first rotation cell, and by
-8.4 ps at FF.
+``ref_clk_out`` misses output hold by 226 ps at SS: it leaves the ref_clk
+tree at its root, which scan_clk drives in shift, about 200 ps before the
+mean scan_clk arrival at the registers, against which the limits count
+every port in shift. Commit 7fdf39a tried timing the port as a forwarded
+clock in shift; the constrained check, whose shift session read that file,
+then found the port without an output delay (``endpoints/shift``), which
+the limits give every port in shift, so commit 604189f took it back. A
+port tapped lower in the ref_clk tree would remove the cause.
+``scan_in[6]`` misses hold by 15.8 ps at SS into one scan flop of the
+first rotation cell, and by 8.4 ps at FF.
+
+Other checks
+------------
+
+.. code-block:: text
+
+   OPEN  clocks       24 of 27 items passed, 4630 s
+         fail slew/f1/TT: 86.071 ps (at most 60), u_clock_reset.u_divider.count[0]$_SDFF_PP0_/CLK; 2 of 15494 pins over
+   OPEN  constrained  22 of 26 items passed, 4629 s
+         fail crossings/f1: core_clk to orx_clk: no bound on the paths to u_clock_reset.u_orx_reset_sync.u_sync.sync_0$_DFF_P_/SI, u_obs_capture.u_fifo.storage[5][0]$_DFFE_PP_/SI; orx_clk to core_clk: no bound on the paths to u_array_1.u_sequencer.slot_of[1]$_DFFE_PP_/SI, u_obs_capture.odd_sample[29]$_DFFE_PP_/SI
+   OPEN  exceptions   1 of 3 items passed, 4627 s
+         fail paths: 1 of 23 exceptions match no path in any mode: set_false_path at constraints/vitreous_dpd_scan_hops.sdc:26 ...
+   FAIL  gatesim      24 of 25 items passed, 3667 s
+   FAIL  lvs          7 of 8 items passed, 768 s
+   FAIL  grid         7 of 8 items passed, 414 s
+   FAIL  antenna      0 of 1 items passed, 148 s
+   PASS  placement    4 of 4 items passed, 310 s
+
+For gatesim, lvs, grid and antenna the only failing item is a pending row
+for a check that then passed (``nothing fails under the pending row``); the
+rows are removed. The divider flops' tap buffer stands beside the core_clk
+test mux, away from the two flops, hence their clock slew. The scan hops
+through lockup latches are false paths in f1 and f2, and the constrained
+check wants every path between clocks bounded; one of the six false paths
+that the loop makes, one per pair of functional clocks, matches no path.
+
+The project's own checks on the final database: ``scripts/clock_report.tcl``
+(core_clk insertion 464.6 ps at SS against 350, skew 77.8 ps; ref_clk
+386.8 ps; orx_clk 174.4 ps; every figure at FF within its limit),
+``scripts/vt_share.tcl`` (SLVT 21.4% of 157,114 cells) and
+``scripts/check_floorplan.tcl`` at the final stage (pass, utilization of
+the L 58.6% after repair), after the scan part of that check was made to
+trace enables through repair buffers (commit a33141c).
+
+The rtl, routing, power, ir and drc checks had not ended when this record
+was written.
 
 Hold cost of the scan_clk skew
 ------------------------------
