@@ -129,8 +129,10 @@ Other checks
    FAIL  grid         7 of 8 items passed, 414 s
    FAIL  antenna      0 of 1 items passed, 148 s
    PASS  placement    4 of 4 items passed, 310 s
+   PASS  macros       15 of 15 items passed, 1723 s
+   FAIL  rtl          7 of 8 items passed, 4330 s
 
-For gatesim, lvs, grid and antenna the only failing item is a pending row
+For rtl, gatesim, lvs, grid and antenna the only failing item is a pending row
 for a check that then passed (``nothing fails under the pending row``); the
 rows are removed. The divider flops' tap buffer stands beside the core_clk
 test mux, away from the two flops, hence their clock slew. The scan hops
@@ -146,7 +148,7 @@ The project's own checks on the final database: ``scripts/clock_report.tcl``
 the L 58.6% after repair), after the scan part of that check was made to
 trace enables through repair buffers (commit a33141c).
 
-The rtl, routing, power, ir and drc checks had not ended when this record
+The routing, power, ir and drc checks had not ended when this record
 was written.
 
 Hold cost of the scan_clk skew

@@ -16,8 +16,8 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 b93bcad built every stage to GDS: detailed route ended with no router
 violation (`runs/detail_route.rst`). The sign-off command then ran on that
 final database in three parts (`runs/signoff_first_pass.rst`). Timing,
-clocks, constraints, size, equivalence, gatesim, placement, grid, antenna
-and lvs have results; rtl, routing, power, IR drop and drc had not ended
+clocks, constraints, size, equivalence, rtl, gatesim, placement, macros,
+grid, antenna and lvs have results; routing, power, IR drop and drc had not ended
 when these figures were written, so `signoff/pending` lists them as not
 ended. A whole `make signoff` run from a clean checkout has not been made.
 After the run only a comment in `constraints/vitreous_dpd_scan_hops.sdc`
@@ -68,8 +68,8 @@ Closed:
   each corner, netlist, GDS, constraints).
 - The scan shift, four-state reset and mode-switch simulations on the final
   netlist, each seen to fail on a planted fault in earlier runs.
-- Size, equivalence, structure, crossings and gatesim pass on the final
-  netlist; placement, grid, antenna and lvs pass on the final database;
+- Size, equivalence, rtl, structure, crossings and gatesim pass on the final
+  netlist; placement, macros, grid, antenna and lvs pass on the final database;
   SLVT share, skew and the floorplan and scan targets pass there too.
 
 Open (`signoff/pending` has a row for each miss and each check not ended):
@@ -89,7 +89,7 @@ Open (`signoff/pending` has a row for each miss and each check not ended):
 - Four scan hops through lockup latches between core_clk and orx_clk are
   false paths, where sign-off wants a bounded delay, and one scan-hop false
   path matches no path.
-- The sign-off parts for rtl, routing, power, IR drop, drc and rebuilt had
+- The sign-off parts for routing, power, IR drop, drc and rebuilt had
   not ended, and the whole `make signoff` from a clean checkout has not been
   run.
 - core_clk insertion is 465 ps at the slow corner against 350 ps. The
