@@ -149,7 +149,11 @@ the L 58.6% after repair), after the scan part of that check was made to
 trace enables through repair buffers (commit a33141c).
 
 The routing, power, ir and drc checks had not ended when this record
-was written.
+was written, about 50 minutes into their run. The 38 drc windows that had
+finished held about 22,000 markers in their reports, mostly via-enclosure
+rules (V4.M5.AUX.2, V6.M7.AUX.2, V2.M3.AUX.2), LIG.S.4-5 and M4.S.5. The
+command counts only the rules that stock blocks don't break, so how many of
+these stand has not been judged.
 
 Hold cost of the scan_clk skew
 ------------------------------
