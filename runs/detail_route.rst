@@ -85,3 +85,36 @@ At that rate the six iterations would have ended near 21:55, after the
 working session, so the stage was stopped at 20:27 and no database was
 written. The next ``make final`` runs it again from the saved global-route
 database.
+
+Fifth run, on the same global route, to the end
+-----------------------------------------------
+
+``make final`` from commit ec528c1 (whose flow and constraints for these
+stages are those of f51f960 and e87a0c3) ran the stage again from the saved
+global-route database at 22:07, with twelve threads and only the mode-switch
+netlist simulation (one core, 1 GB) beside it. It converged to no violation
+in nine iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41560.
+   [INFO DRT-0199]   Number of violations = 6480.
+   [INFO DRT-0199]   Number of violations = 4955.
+   [INFO DRT-0199]   Number of violations = 163.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 752414 um.
+   Total number of vias = 1517224.
+   [INFO DRT-0267] cpu time = 17:21:13, elapsed time = 01:36:12, memory = 38788.60 (MB), peak = 42801.57 (MB)
+   detailed route: 0 violations left
+
+Wire on M2 to M7: 201,682, 314,305, 163,150, 39,446, 33,364 and 464 um.
+The peak of 42.8 GB left about 3 GB of the machine free, so nothing of size
+can run beside this stage. The final stage then placed 540,916 filler
+cells and wrote the DEF, netlist and GDS in 71 s. Its netlist is byte for
+byte the global-route stage's (``cmp``), so the scan shift and reset
+simulations on that netlist (``runs/final_netlist_simulations.rst``) are
+those of the final netlist.
