@@ -56,4 +56,16 @@ and the final stage keep. On it:
    reset_xcheck: netlist took 73 s
    14 passed, 0 failed
 
-The mode-switch netlist simulation (about 137 minutes) was not run on it.
+The mode-switch netlist simulation then ran on a copy of the same file,
+beside the detailed route of ``make final`` (commit ec528c1). The final
+stage's netlist is byte for byte that copy (``cmp``), so all three results
+are those of the final netlist that sign-off read:
+
+.. code-block:: text
+
+   PASS netlist: mode switches: 10 F1 to F2, 10 F2 to F1
+   PASS netlist: ref_clk at the mux output: 36498 phases, shortest high 1017.250 ps, shortest low 1017.250 ps, 0 under 1017 ps, 0 unknown
+   PASS netlist: ref_clk_out: 36498 phases, shortest high 1017.250 ps, shortest low 1017.250 ps, 0 under 1017 ps, 0 unknown
+   PASS netlist: final capture after the switches matches the reference model
+   mode_switch: netlist took 8759 s
+   22 passed, 0 failed

@@ -27,3 +27,4 @@ reset four-state simulation on the bounded-hop global-route netlist,global route
 clock and Vt scripts on the bounded-hop global-route database,global route,f1 f2 slow fast placement estimates,,,,,,,157283,global_route.rst
 slack constrained exceptions with the committed scan-hop file on the b93bcad final database,final (GDS),f1 f2 shift at SS TT FF extracted,-50.6,-3143,-226.2 (shift; f1 and f2 +4.0),0,,19325,157114,signoff_whole_run.rst
 detailed route and final on the bounded-hop global route,GDS,none,,,,0,0 router violations,,,detail_route.rst
+mode-switch simulation on the bounded-hop final netlist,final netlist,22 items,,,,,,,,final_netlist_simulations.rst
