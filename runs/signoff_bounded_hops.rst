@@ -61,8 +61,9 @@ Open items
   each with a count of 0 pins in f1 and f2. The cause is not yet found: a
   probe session that searched those paths with ``-from`` the clock and
   ``-through`` the lockup latches had not ended after ten minutes and was
-  stopped. Without a matching path the hops are timed as ordinary paths in
-  f1 and f2, and f1 and f2 hold passes at every corner.
+  stopped. Where no path matches, the hops are timed in f1 and f2 as
+  ordinary paths between the two clocks; f1 and f2 hold passes at every
+  corner either way.
 
 f1 and f2 hold pass at every corner: +13.0 ps (SS), +9.0 ps (TT), +6.6 ps
 (FF). Shift setup passes (+1,870 ps at FF).
