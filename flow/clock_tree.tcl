@@ -299,6 +299,80 @@ dict for {key pins} $macro_pins {
     incr count
 }
 
+# Drive ref_clk_out from the ref_clk leaf nearest its port buffer. The tree
+# builder hung the port buffer on a branch of its own, two buffers below the
+# root, so the port left the tree about 40 ps ahead of the ref_clk registers
+# whose tap and select budgets count from it. The branch it leaves is
+# removed.
+set ref_port_net [[$block findBTerm ref_clk_out] getNet]
+set port_buffer [[$ref_port_net getFirstOutput] getInst]
+if {![regexp {^BUF} [[$port_buffer getMaster] getName]]} {
+    error "ref_clk_out is driven by [$port_buffer getName], not a buffer"
+}
+set port_input [$port_buffer findITerm A]
+set branch [$port_input getNet]
+lassign [center [$port_buffer getBBox]] port_x port_y
+set best ""
+foreach leaf [leaf_nets [dict get $root_of_tree ref]] {
+    lassign [center [[[$leaf getFirstOutput] getInst] getBBox]] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+    }
+}
+if {$best eq ""} {
+    error "no ref_clk leaf found"
+}
+$port_input disconnect
+$port_input connect $best
+puts [format "clock tree: ref_clk_out buffer %s on leaf %s, %.1f um away" [$port_buffer getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+# Remove the tree buffers that now drive nothing, up to the first shared net
+while {$branch ne [dict get $root_of_tree ref] && [llength [$branch getITerms]] == 1 && \
+           [llength [$branch getBTerms]] == 0} {
+    set driver [[$branch getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    puts "clock tree: removed [$driver getName], which drove only [$branch getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $branch
+    set branch $upper
+}
+
+# Delay the scan_clk legs into the ref_clk and orx_clk test muxes. In shift
+# every tree runs on scan_clk, and the ref_clk and orx_clk trees, which are
+# shallow, reached their registers about 300 ps (slow corner) and 200 ps
+# (fast corner) before the mean of the core_clk registers. The crossings
+# between the trees then took thousands of hold buffers, and ref_clk_out
+# missed its output hold in shift. Thirteen LVT BUFx2 give about 290 ps slow
+# and 165 ps fast (Liberty, 10 ps input slew, 2 fF). The functional legs
+# are untouched.
+set scan_leg_stages 13
+set leg_master [$database findMaster BUFx2_ASAP7_75t_L]
+foreach tree {ref orx} {
+    set mux [$block findInst u_clock_reset.u_${tree}_test_mux.u_mux]
+    set scan_pin [$mux findITerm A2]
+    set net [$scan_pin getNet]
+    if {$net eq "NULL" || [clock_tree_of $net] ne ""} {
+        error "[$mux getName]/A2 is not on a scan_clk net"
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    $scan_pin disconnect
+    for {set stage 0} {$stage < $scan_leg_stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $leg_master scan_leg_${tree}_$stage]
+        set output [odb::dbNet_create $block scan_leg_${tree}_$stage]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $mux_x $mux_y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $scan_pin connect $net
+    puts "clock tree: scan_clk reaches [$mux getName] through $scan_leg_stages BUFx2_ASAP7_75t_L"
+}
+
 # Join the divider tap to the core_clk root, half way between the test mux
 # and the divider flops. Beside the test mux, the tap drove a 91 um wire that
 # the router laid on M3, and the divider flops saw 86 ps of clock slew at
