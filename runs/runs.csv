@@ -29,3 +29,4 @@ slack constrained exceptions with the committed scan-hop file on the b93bcad fin
 detailed route and final on the bounded-hop global route,GDS,none,,,,0,0 router violations,,,detail_route.rst
 mode-switch simulation on the bounded-hop final netlist,final netlist,22 items,,,,,,,,final_netlist_simulations.rst
 whole sign-off run on the bounded-hop final database (make final of ec528c1),final (GDS),f1 f2 shift at SS TT FF extracted,-30.4,-2227,-228.1 (shift; f1 and f2 +13.0 SS +6.6 FF),0,0 judged markers,19349,157283,signoff_bounded_hops.rst
+trial: delayed scan_clk legs and ref_clk_out on a leaf (421b147),global route,impl both corners global-route parasitics,-61.2,-13549.6,14.2,0,not routed,25324,,scan_leg_trial.rst

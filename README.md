@@ -9,53 +9,51 @@ commands and coefficients travel as packets on two 64-bit AXI4-Stream ports.
 The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 (1017.25 ps), with ten SRAM macros on an L-shaped outline.
 
-![Routed design, signal and clock wires over the cells, run make final of commit b93bcad](runs/final_layout.png)
+![Routed design, signal and clock wires over the cells, run make final of commit ec528c1](runs/final_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
 322.70 um, H 161.35 um, bounding box 52,068 um2). `make final` from commit
-b93bcad built every stage to GDS, and the sign-off command has now run every
-check once on that final database (`runs/signoff_whole_run.rst`, written to
-`runs/signoff.csv`): routing, power, IR drop, drc, lvs, timing corners and the
-logic checks pass; setup, slew, clock slew and shift hold stay open, and the
-scan-hop exceptions are to be run again, as their file changed during the
-run. The figures below come from that database unless a row says otherwise.
-The flow has changed since (commit e87a0c3 and later): scan hops are bounded
-delays, repair may size scan flops and keeps a slew margin, the divider tap
-stands half way to the divider flops, and an ECO stage (`make eco`) is
-written but not yet ahead of `final`. That pass has reached global route
-(`runs/global_route.rst`: no overflow, setup -62.2 ps against -74.2 ps in
-the b93bcad pass, hold +9.4 ps), and the scan shift (8 of 8) and reset (14 of
-14) simulations pass on its netlist; its detailed route was started and
-stopped at the end of the working session, so it has no routed database,
-GDS or sign-off yet.
-A whole `make signoff` from a clean checkout has not been made. Every figure
-through the SRAMs rests on their typical-only Liberty and is an estimate.
+ec528c1 built every stage to GDS, and the sign-off command ran every check
+once on that final database, with the committed constraints unchanged
+through the run (`runs/signoff_bounded_hops.rst`, written to
+`runs/signoff.csv`): 24 checks pass, among them routing, drc, lvs, power,
+IR drop, rtl, equivalence, gatesim and all timing corners, and slew and
+clock slew now pass too. Setup at the slow corner (-30.4 ps), hold of
+`ref_clk_out` in shift (-228 ps) and of one input in shift (-2.5 ps), and
+the count of the scan-hop exceptions stay open, as does core_clk insertion
+in the project's own check. The figures below come from that database
+unless a row says otherwise. The flow has one change since (commit 421b147:
+delayed scan_clk legs into the ref_clk and orx_clk test muxes, and
+`ref_clk_out` on a ref_clk leaf), run through global route only
+(`runs/scan_leg_trial.rst`). A whole `make signoff` from a clean checkout
+has not been made. Every figure through the SRAMs rests on their
+typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, f1 and f2 | 0 ps | -50.6 ps, 223 of 31,720 endpoints (TNS -3,143 ps), extracted | sign-off on the b93bcad final database (`runs/signoff_first_pass.rst`, `runs/signoff_whole_run.rst`) |
-| Hold at SS, TT and FF, f1 and f2 | 0 ps | +4.0 ps (SS), +4.4 ps (TT), +4.1 ps (FF) with the committed scan-hop bounds | `signoff run --only constrained,exceptions,slack` on the b93bcad final database (`runs/signoff_whole_run.rst`) |
-| Setup and hold, shift | 0 ps | setup +1,869 ps; hold -226 ps at `ref_clk_out` and -15.8 ps at `scan_in[6]` (SS) | sign-off on the b93bcad final database, both runs |
-| Clock slew | 60 ps | 86 ps at the two divider flops (TT), every other clock pin within | sign-off on the b93bcad final database, both runs |
-| Slew at SS | 320 ps | 371 ps, 89 pins over | sign-off on the b93bcad final database, both runs |
-| Router violations | 0 | 0 after six iterations | detailed route (`runs/detail_route.rst`) |
-| Skew within each domain | 80 ps | core_clk 77.8 ps (SS), ref_clk 10.0 ps, orx_clk 6.5 ps | `scripts/clock_report.tcl` on the final database |
-| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 464.6 ps (SS) and 303.9 ps (FF), orx_clk 174.4 ps, ref_clk 386.8 ps (SS, f1) | `scripts/clock_report.tcl` on the final database |
-| SLVT share | 25% | 21.4% of 157,114 cells | `scripts/vt_share.tcl` on the final database |
-| Utilization of the L, final | | 58.6% (cells 19,325 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the final database |
+| Setup at SS, f1 and f2 | 0 ps | -30.4 ps, 187 of 31,720 endpoints (TNS -2,227 ps), extracted; TT +126.6 ps, FF +191.7 ps | whole sign-off run on the ec528c1 final database (`runs/signoff_bounded_hops.rst`) |
+| Hold, f1 and f2 | 0 ps | +13.0 ps (SS), +9.0 ps (TT), +6.6 ps (FF) | same run |
+| Setup and hold, shift | 0 ps | setup +1,871 ps; hold -228 ps (SS), -185 ps (TT), -161 ps (FF) at `ref_clk_out`, -2.5 ps (FF) at `s_axis_tdata[62]` | same run |
+| Clock slew | 60 ps | 56.9 ps worst (TT) | same run |
+| Slew at SS | 320 ps | no pin over (electrical passes) | same run |
+| Router violations | 0 | 0 after nine iterations (1 h 36 min) | detailed route of ec528c1 (`runs/detail_route.rst`) |
+| Skew within each domain | 80 ps | core_clk 77.2 ps (SS), ref_clk 10.2 ps, orx_clk 6.7 ps | `scripts/clock_report.tcl` on the ec528c1 final database (`runs/signoff_bounded_hops.rst`) |
+| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 466.0 ps (SS) and 304.6 ps (FF), orx_clk 178.3 ps, ref_clk 384.1 ps (SS, f1) | same script and database |
+| SLVT share | 25% | 21.1% of 157,283 cells | `scripts/vt_share.tcl` on the ec528c1 final database |
+| Utilization of the L, final | | 58.7% (cells 19,349 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the ec528c1 final database |
 | Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
-| Static IR drop per rail | 3% | 1.49% (VDD), 1.52% (VSS), SRAMs at 3.0, 2.0 and 2.5 mW, ideal supplies at the M7 pins | whole sign-off run on the b93bcad final database (`runs/signoff_whole_run.rst`) |
-| Power at TT on the workload | | 114.6 mW (macros 66.4 mW, clock 15.4 mW, leakage 1.6 mW) | whole sign-off run on the b93bcad final database |
-| drc and routing checks of the command | none judged | none judged (46,557 markers in 15 rules that stock blocks break too are not judged); routing 0 markers | whole sign-off run on the b93bcad final database |
-| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases at the mux and at `ref_clk_out`, next capture bit-exact, on the final netlist (8,224 s in Icarus) | `sim/run_mode_switch.sh` (`runs/final_netlist_simulations.rst`) |
-| Scan shift through every chain | all 8 | 8 of 8 on the final netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` |
-| No unknown control output after reset | none | 14 of 14 on the final netlist | `sim/run_reset_xcheck.sh` |
-| Netlist equal to the synthesized one | proved | equiv 6 of 6 items; structure 7 of 7 and crossings 8 of 8 on the same netlist; rtl 7 of 7, of which 774 of 47,949 compare points rest on 20,000 random cycles and are not proved | sign-off (`runs/signoff_first_pass.rst`, `runs/signoff_whole_run.rst`) |
-| Bench on the netlists | all pass | gatesim 24 of 24 items on the synthesized and final netlists | sign-off on the b93bcad final database, both runs |
-| Refresh of 16 branches | 1,277,951 cycles | 1,214,234 cycles with SETTLE at 8,000 | bench `test=workload` under `signoff run --only bench` |
+| Static IR drop per rail | 3% | 1.487% (VDD), 1.519% (VSS), SRAMs at 3.0, 2.0 and 2.5 mW, ideal supplies at the M7 pins | whole sign-off run on the ec528c1 final database |
+| Power at TT on the workload | | 114.6 mW (macros 66.4 mW, clock 15.4 mW, leakage 1.6 mW) | same run |
+| drc and routing checks of the command | none judged | none judged (46,568 markers in 15 rules that stock blocks break too are not judged); routing 0 markers | same run |
+| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases at the mux and at `ref_clk_out`, next capture bit-exact, on the ec528c1 final netlist (8,759 s in Icarus) | `sim/run_mode_switch.sh` (`runs/final_netlist_simulations.rst`) |
+| Scan shift through every chain | all 8 | 8 of 8 on the ec528c1 final netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` (same record) |
+| No unknown control output after reset | none | 14 of 14 on the ec528c1 final netlist | `sim/run_reset_xcheck.sh` (same record) |
+| Netlist equal to the synthesized one | proved | equiv 6 of 6 items; structure 7 of 7 and crossings 8 of 8; rtl 7 of 7, of which 780 of 47,949 compare points rest on 20,000 random cycles and are not proved | whole sign-off run on the ec528c1 final database |
+| Bench on the netlists | all pass | gatesim 24 of 24 items on the synthesized and final netlists | same run |
+| Refresh of 16 branches | 1,277,951 cycles | 1,214,235 cycles with SETTLE at 8,000 | bench `test=workload` in the same run |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | `tests/array/run.sh` |
-| Cells | about 52,000 (ceiling 104,000) | 135,331 synthesized, 157,114 after global route | synthesis (`runs/synthesis_arithmetic.rst`), global route (`runs/global_route.rst`) |
-| Bench, coverage, mutants | all pass | pass: 12 runs in 23.2 s, lines 99.3%, branches 98.5%, mutants 28 of 30 and 20 of 20 caught (bars 26 and 14) | `signoff run --only lock,design,bench,coverage,mutants` |
+| Cells | about 52,000 (ceiling 104,000) | 135,321 synthesized, 157,283 placed in the final database | same run |
+| Bench, coverage, mutants | all pass | lines 99.3%, branches 98.5%, mutants 28 of 30 and 20 of 20 caught (bars 26 and 14) | same run |
 
 ## What is closed and what is open
 
@@ -69,64 +67,58 @@ Closed:
 - The whole RTL at `ROTATION_CELLS` = 3, frozen at 396b706, with its unit
   tests and the top-level bench, whose twelve runs pass on RTL and agree with
   the reference model on every case. Coverage and mutants run in CI.
-- Constraints for f1, f2 and shift. The scan hops between functional clocks
-  are bounded by their launching period with no hold check
-  (`constraints/vitreous_dpd_scan_hops.sdc`); report_checks on the b93bcad
-  database shows all eight bounded and met in F2.
+- Constraints for f1, f2 and shift, every exception with its reason. The
+  scan hops between functional clocks are bounded by their launching period
+  with no hold check (`constraints/vitreous_dpd_scan_hops.sdc`).
 - Every stage to GDS: scan stitching, clock trees, global route with no
   overflow, detailed route with no router violation, fill and GDS, and the
   hand-off views (`make views`: SPEF, abstract LEF, Liberty for f1 and f2 at
-  each corner, netlist, GDS, constraints).
-- The scan shift, four-state reset and mode-switch simulations on the final
-  netlist, each seen to fail on a planted fault in earlier runs.
-- On the b93bcad final database the whole sign-off run passes size,
-  equivalence, rtl, structure, crossings, gatesim, bench, coverage, mutants,
-  placement, macros, grid, routing, power, IR drop (1.49% and 1.52%), drc,
-  lvs, corners, parasitics, sdc, constrained and goals; SLVT share, skew and
-  the floorplan and scan targets pass there too.
+  each corner, netlist, GDS, constraints; last run on the b93bcad database).
+- The scan shift, four-state reset and mode-switch simulations pass on the
+  ec528c1 final netlist; each was seen to fail on a planted fault in earlier
+  runs.
+- On the ec528c1 final database the whole sign-off run passes 24 checks:
+  size, equivalence, rtl, structure, crossings, gatesim, bench, coverage,
+  mutants, placement, macros, grid, routing, drc, lvs, power, IR drop
+  (1.487% and 1.519%), corners, parasitics, sdc, constrained, goals, lock
+  and design. Slew and clock slew, which failed on the b93bcad database,
+  now pass. SLVT share, skew and the floorplan and scan targets pass there
+  too.
 
-Open (`signoff/pending` has a row for each miss and each check not run):
+Open (`signoff/pending` has a row for each miss):
 
-- Setup misses by 50.6 ps at the slow corner in f1 and f2 on the b93bcad
-  database, on the boundary units' products: the SDFHx1 operand flops drive
-  21 fF at 275 ps of slew. The flow now lets repair size scan flops (in the
-  next pass the clock-tree stage ended at -20.9 ps against -25.2 ps), and
-  the ECO stage took the routed b93bcad database from -58.6 to -23.8 ps on
-  its own extraction before its router was stopped by the out-of-memory
-  killer (`runs/eco_trial.rst`); it is not yet ahead of `final`.
-- 89 pins are over the 320 ps slew limit at the slow corner, up to 371 ps:
-  repair judged slew on global-route estimates with no margin. Global route
-  now repairs with a 20% margin, and the ECO trial repaired all 163 pins
-  over the limit on extracted wires.
-- In shift, `ref_clk_out` misses output hold by 226 ps at the slow corner:
-  the port is driven three buffers below the ref_clk test mux, at 256 ps,
-  while the mean scan_clk arrival at the registers, which its output delay
-  counts from, is at 472 ps. A delayed scan_clk leg into the ref_clk test
-  mux together with a `ref_clk_out` tap near the ref_clk leaves would cure
-  it; neither is built. `scan_in[6]` misses hold by 15.8 ps.
-- The two clock-divider flops see 86 ps of clock slew against 60 ps on the
-  b93bcad database: their tap buffer drove a 91 um wire on M3. The next pass
-  puts the tap half way; not yet measured.
-- The exceptions check read three versions of the scan-hop file in the
-  whole run and is to be run again.
-- The next pass (global route done, commit f51f960) has no detailed route,
-  fill, GDS or sign-off yet: detailed route needs about 1 h 50 min with the
-  machine to itself and was stopped (`runs/detail_route.rst`). A whole
-  `make signoff` from a clean checkout has not been run.
-- The ECO stage's router needs the machine to itself (its trial was stopped
-  at 23.5 GB beside a sign-off run), so it waits for the next pass.
-- core_clk insertion is 465 ps at the slow corner against 350 ps. The
-  core_clk pin sits at x = 37 um, far from the middle of the registers, and
-  the gated array trees are seven buffers deep.
+- Setup misses by 30.4 ps at the slow corner in f1 and f2 (187 endpoints),
+  on the boundary units' products: their SDFHx1 operand flops drive 17.9 fF
+  at 229 ps of slew, and repair did not size them up although the flow
+  allows it. The ECO stage (`make eco`, repair on extracted wires) took the
+  b93bcad database from -58.6 to -23.8 ps on its own extraction, but its
+  router needs the machine to itself and has not yet finished a run
+  (`runs/eco_trial.rst`), so it is not ahead of `final`.
+- In shift, `ref_clk_out` misses output hold by 228 ps at the slow corner:
+  the port leaves the ref_clk tree two buffers below its test mux, while the
+  mean scan_clk arrival at the registers, which its output budget counts
+  from, is 507.7 ps. The clock-tree stage now delays the scan_clk legs into
+  the ref_clk and orx_clk test muxes by thirteen buffers and drives the port
+  from a ref_clk leaf (commit 421b147). That was built through global route
+  only (`runs/scan_leg_trial.rst`): a probe at one corner then gave the port
+  -7.4 ps (slow) and -31.0 ps (fast) against -247 and -167 ps before, on
+  placement estimates; the routed figure at sign-off is still to come.
+  `s_axis_tdata[62]` misses hold in shift by 2.5 ps at the fast corner.
+- exceptions: the command counts the eight scan-hop commands as matching no
+  path in any mode; the cause is not yet found.
+- core_clk insertion is 466 ps at the slow corner against 350 ps. The
+  core_clk pin sits at x = 37 um, far from the middle of the registers, the
+  gated array trees are seven buffers deep, and the tree builder puts six
+  delay buffers ahead of the ungated registers to balance them.
+- A whole `make signoff` from a clean checkout has not been run: the stages
+  to GDS take about seven hours and the sign-off run about two more.
 - The clock-tree stage inserts about 14,600 hold buffers: most on ordinary
   scan hops, 40 to 45 ps short at the fast corner, and the worst (up to 24
-  in a row) on paths between the orx_clk or ref_clk tree and the core_clk
-  tree with test_mode high and scan_en free, where scan_clk reaches the
-  orx_clk tree about 250 ps before the core_clk tree. That capture setting
-  is in the implementation constraints but in none of the signed-off modes.
-  A delayed scan_clk leg into the orx_clk and ref_clk test muxes would
-  remove the cause.
-- Size. Synthesis gives 135,331 cells against the estimate of about 52,000,
+  in a row) on the observation crossings with test_mode high and scan_en
+  free, where scan_clk reached the orx_clk tree about 300 ps before the
+  core_clk registers. With the delayed scan_clk legs the clock-tree stage
+  inserted 13,663 and global route 1,204 (`runs/scan_leg_trial.rst`).
+- Size. Synthesis gives 135,321 cells against the estimate of about 52,000,
   and the chains hold 1,935 flops each against the plan's 1,100. Most of the
   excess is the registers that the architecture asks for (two row sets and
   (c, s) queues in every cell, two diagonal and reciprocal sets in every
@@ -139,6 +131,8 @@ Open (`signoff/pending` has a row for each miss and each check not run):
   specification, Basis terms).
 - Two mutants of the current draw survive, and both were shown by proof to
   change no output (the clock mux's own reset, bit 35 of a basis product).
+- The mode-switch netlist simulation uses zero-delay cells, so it shows the
+  mux logic free of short phases, not glitches from cell delays.
 
 ## Building and testing
 
