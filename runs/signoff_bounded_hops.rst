@@ -61,7 +61,16 @@ Open items
   each with a count of 0 pins in f1 and f2. The cause is not yet found: a
   probe session that searched those paths with ``-from`` the clock and
   ``-through`` the lockup latches had not ended after ten minutes and was
-  stopped. Where no path matches, the hops are timed in f1 and f2 as
+  stopped. A second probe, on the global-route database of commit 421b147
+  (no filler cells, placement estimates, slow corner, f1 constraints and
+  the scan-hop file), ran ``report_checks -through`` the eight latch
+  outputs alone and had printed nothing when its 25-minute limit ended it,
+  while whole-design reports in the same kind of session end within five
+  minutes. So the searches through the lockup latches do not end here,
+  which may be what leaves the command's count at 0; rewriting the
+  commands with the latches (``-from`` their cells) and the capturing
+  flops (``-to`` their cells) in place of clocks and ``-through`` is the
+  next step. Where no path matches, the hops are timed in f1 and f2 as
   ordinary paths between the two clocks; f1 and f2 hold passes at every
   corner either way.
 

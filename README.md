@@ -166,7 +166,7 @@ the SLVT share (`scripts/vt_share.tcl`) and the utilization of the L
 (`scripts/check_floorplan.tcl`). Each writes its log and status to
 `build/signoff_checks/`, and the script fails unless all pass and the command
 says SIGNOFF PASS. It takes several hours: the mode-switch netlist run alone
-took 137 minutes in Icarus on the final netlist. `make eco` repairs the
+took 137 and 146 minutes in Icarus on the last two final netlists. `make eco` repairs the
 routed database on extracted wires and routes the touched nets again; it is
 not yet a step of `make final`. `make report-layout` draws
 the routed layout, and `make views` writes the hand-off views to
