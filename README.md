@@ -17,7 +17,7 @@ ec528c1 built every stage to GDS, and the sign-off command ran every check
 once on that final database, with the committed constraints unchanged
 through the run (`runs/signoff_bounded_hops.rst`, written to
 `runs/signoff.csv`): 24 checks pass, among them routing, drc, lvs, power,
-IR drop, rtl, equivalence, gatesim and all timing corners, and slew and
+IR drop, rtl, equivalence, gatesim and the corners check, and slew and
 clock slew now pass too. Setup at the slow corner (-30.4 ps), hold of
 `ref_clk_out` in shift (-228 ps) and of one input in shift (-2.5 ps), and
 the count of the scan-hop exceptions stay open, as does core_clk insertion
