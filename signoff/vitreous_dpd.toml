@@ -8,14 +8,18 @@ synth = "build/synth/vitreous_dpd.v"
 odb = "build/final/vitreous_dpd.odb"
 gds = "build/final/vitreous_dpd.gds"
 
-# Modes, main mode first
+# Modes, main mode first.
+# constraints/vitreous_dpd_scan_hops.sdc is read by the implementation only,
+# where scan_en and test_mode are free. In F1 and F2 scan_en is 0 by case
+# analysis, so no lockup latch output reaches a timed pin, and in shift only
+# scan_clk exists: its commands match no path in any sign-off mode.
 [[mode]]
 name = "f1"
-sdc = ["constraints/vitreous_dpd_f1.sdc", "constraints/vitreous_dpd_scan_hops.sdc"]
+sdc = ["constraints/vitreous_dpd_f1.sdc"]
 
 [[mode]]
 name = "f2"
-sdc = ["constraints/vitreous_dpd_f2.sdc", "constraints/vitreous_dpd_scan_hops.sdc"]
+sdc = ["constraints/vitreous_dpd_f2.sdc"]
 
 [[mode]]
 name = "shift"
