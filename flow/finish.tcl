@@ -18,6 +18,30 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Verilog keeps nets and instances in one name space and the database does
+# not: the scan_clk leg buffers of the clock tree stage share their names
+# with the nets that they drive. Give each net that has an instance's name
+# the suffix _net, so that the netlist compiles.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $instance_names $name]} {
+        set new_name ${name}_net
+        while {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+            append new_name _
+        }
+        if {![$net rename $new_name]} {
+            error "finish: cannot rename net $name"
+        }
+        incr renamed
+    }
+}
+puts "finish: renamed $renamed nets that had an instance's name"
+
 # Write the database and the DEF before anything extracts parasitics
 save_stage final
 write_def $final/$design.def
