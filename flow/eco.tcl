@@ -47,6 +47,62 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Lengthen the scan_clk leg into the ref_clk test mux by five more LVT
+# BUFx2. In shift, ref_clk_out leaves the ref_clk tree two buffers below its
+# test mux and must not change before the mean scan_clk arrival at the
+# registers; with the clock tree stage's 13 buffers a placement probe still
+# read -7.4 ps of output hold at the slow corner and -31.0 ps at the fast
+# one. Five buffers add about 110 ps slow and 60 ps fast, of which the ref_clk
+# registers' share of the mean takes back a little. The functional legs
+# and the orx_clk leg are untouched.
+set extra_ref_leg_stages 5
+set leg_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ref_mux [$block findInst u_clock_reset.u_ref_test_mux.u_mux]
+set ref_scan_pin [$ref_mux findITerm A2]
+set leg_net [$ref_scan_pin getNet]
+if {$leg_net eq "NULL" || ![string match scan_leg_ref_* [$leg_net getName]]} {
+    error "eco: [$ref_mux getName]/A2 is not on the scan_clk leg"
+}
+lassign [$ref_mux getLocation] mux_x mux_y
+$ref_scan_pin disconnect
+for {set stage 0} {$stage < $extra_ref_leg_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $leg_master eco_scan_leg_ref_$stage]
+    set output [odb::dbNet_create $block eco_scan_leg_ref_${stage}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $leg_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    set leg_net $output
+}
+$ref_scan_pin connect $leg_net
+puts "eco: scan_clk reaches [$ref_mux getName] through $extra_ref_leg_stages more BUFx2_ASAP7_75t_L"
+
+# Upsize the single-strength scan flops that start a failing setup path.
+# Sign-off's worst paths start at the boundary units' SDFHx1 operand flops,
+# whose QN drives about 18 fF with 229 ps of slew at the slow corner, and
+# repair_timing does not size the register that starts a path. Each goes to
+# SDFHx2 of its own threshold flavor (same pins, QN only).
+set upsized 0
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0.0] {
+    set start [get_property $path startpoint]
+    set cell [get_cells -quiet -of_objects $start]
+    if {[llength $cell] != 1} {
+        continue
+    }
+    set db_inst [sta::sta_to_db_inst $cell]
+    if {$db_inst eq "NULL"} {
+        continue
+    }
+    set master [[$db_inst getMaster] getName]
+    if {[regexp {^SDFHx1_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
+        $db_inst swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_$flavor]
+        incr upsized
+    }
+}
+puts "eco: $upsized SDFHx1 path start flops upsized to SDFHx2"
+report_progress "after the leg and the flops (extracted wires, new nets unextracted)"
+
 # Repair slew with a margin, then setup and hold, on the extracted wires.
 # The same cells as at global route are allowed.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1_* ICG* DFFHQx4*}
