@@ -80,25 +80,25 @@ puts "eco: scan_clk reaches [$ref_mux getName] through $extra_ref_leg_stages mor
 
 # Upsize the single-strength scan flops that start a failing setup path.
 # Sign-off's worst paths start at the boundary units' SDFHx1 operand flops,
-# whose QN drives about 18 fF with 229 ps of slew at the slow corner, and
-# repair_timing does not size the register that starts a path. Each goes to
+# whose QN drives about 18 fF with 229 ps of slew at the slow corner; the
+# flow's repair left many of them at SDFHx1. Each goes to
 # SDFHx2 of its own threshold flavor (same pins, QN only).
-set upsized 0
+# The cells are collected first and swapped after the loop over the paths.
+set upsize [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0.0] {
-    set start [get_property $path startpoint]
-    set cell [get_cells -quiet -of_objects $start]
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
     if {[llength $cell] != 1} {
         continue
     }
-    set db_inst [sta::sta_to_db_inst $cell]
-    if {$db_inst eq "NULL"} {
-        continue
+    if {[regexp {^SDFHx1_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> flavor]} {
+        dict set upsize [get_full_name $cell] [list $cell SDFHx2_ASAP7_75t_$flavor]
     }
-    set master [[$db_inst getMaster] getName]
-    if {[regexp {^SDFHx1_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
-        $db_inst swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_$flavor]
-        incr upsized
-    }
+}
+set upsized 0
+dict for {name entry} $upsize {
+    lassign $entry cell target
+    [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $target]
+    incr upsized
 }
 puts "eco: $upsized SDFHx1 path start flops upsized to SDFHx2"
 report_progress "after the leg and the flops (extracted wires, new nets unextracted)"
@@ -166,8 +166,9 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
-# Route the touched nets, ten threads as in the detailed-route stage
-set_thread_count 10
+# Route the touched nets on eight threads, which leave room in memory for a
+# sign-off run beside the stage
+set_thread_count 8
 set drc_report $eco_dir/drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 set violations 0
