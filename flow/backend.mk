@@ -4,7 +4,7 @@
 SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
 
 .PHONY: scan_stitch clock_tree global_route detail_route eco final views backend
-.PHONY: clock-report vt-share report-layout
+.PHONY: clock-report vt-share hop-exceptions report-layout
 
 scan_stitch: detail_place
 	$(STAGE) scan_stitch build/scan_stitch/$(DESIGN).odb \
@@ -48,6 +48,11 @@ clock-report:
 
 vt-share:
 	VT_ODB=$(or $(ODB),build/final/$(DESIGN).odb) $(OPENROAD) scripts/vt_share.tcl
+
+# Whether each clock pair of the scan-hop exceptions covers paths in F1 or
+# F2 (stands in for the sign-off command's count), or of HOP_SDC=...
+hop-exceptions:
+	HOP_ODB=$(or $(ODB),build/final/$(DESIGN).odb) $(if $(HOP_SDC),HOP_SDC=$(HOP_SDC)) $(OPENROAD) scripts/check_hop_exceptions.tcl
 
 # Picture of the routed layout
 report-layout:

@@ -54,6 +54,7 @@ run_check() {
 run_check clock_report env CLOCK_ODB=$final.odb openroad -no_init -exit scripts/clock_report.tcl
 run_check vt_share env VT_ODB=$final.odb openroad -no_init -exit scripts/vt_share.tcl
 run_check floorplan env CHECK_ODB=$final.odb CHECK_STAGE=final openroad -no_init -exit scripts/check_floorplan.tcl
+run_check hop_exceptions env HOP_ODB=$final.odb openroad -no_init -exit scripts/check_hop_exceptions.tcl
 wait
 
 # Take the command's verdict, since SIGNOFF OPEN also exits 0
@@ -64,16 +65,16 @@ fi
 
 # Summarize
 failed=0
-for name in signoff mode_switch scan_shift reset_xcheck clock_report vt_share floorplan; do
+for name in signoff mode_switch scan_shift reset_xcheck clock_report vt_share floorplan hop_exceptions; do
     status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL (no status)")
     echo "$name $status" >> "$out/summary.txt"
     [ "$status" = PASS ] || failed=$((failed + 1))
 done
-grep -h -E "^(clock_report|vt_share|check_floorplan|scan_shift|reset_xcheck|mode_switch):" \
+grep -h -E "^(clock_report|vt_share|check_floorplan|check_hop_exceptions|scan_shift|reset_xcheck|mode_switch):" \
     "$out"/*.log | grep -v started > "$out/figures.txt" || true
 cat "$out/summary.txt"
 if [ $failed -gt 0 ]; then
-    echo "signoff: $failed of 7 failed, see $out"
+    echo "signoff: $failed of 8 failed, see $out"
     exit 1
 fi
-echo "signoff: all 7 passed"
+echo "signoff: all 8 passed"
