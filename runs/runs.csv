@@ -30,3 +30,7 @@ detailed route and final on the bounded-hop global route,GDS,none,,,,0,0 router 
 mode-switch simulation on the bounded-hop final netlist,final netlist,22 items,,,,,,,,final_netlist_simulations.rst
 whole sign-off run on the bounded-hop final database (make final of ec528c1),final (GDS),f1 f2 shift at SS TT FF extracted,-30.4,-2227,-228.1 (shift; f1 and f2 +13.0 SS +6.6 FF),0,0 judged markers,19349,157283,signoff_bounded_hops.rst
 trial: delayed scan_clk legs and ref_clk_out on a leaf (421b147),global route,impl both corners global-route parasitics,-61.2,-13549.6,14.2,0,not routed,25324,,scan_leg_trial.rst
+detailed route and final on the scan-leg global route (make final at c4c651a),GDS,none,,,,0,0 router violations,19224,155570,scan_leg_pass.rst
+netlist simulations on the c4c651a final netlist,final netlist,reset 14 scan 8 mode switch 22,,,,,,,,scan_leg_pass.rst
+whole sign-off run on the c4c651a final database (f1 and f2 without the scan-hop file),final (GDS),f1 f2 shift at SS TT FF extracted,-28.4,-1672,-219.7 (lockup hops without the file; with it f1 and f2 +14.8 SS +5.1 FF; shift ref_clk_out -22.9 FF),0,0 judged markers,19224,155570,scan_leg_pass.rst
+ECO on the c4c651a detailed route beside the sign-off run (router ended by the kernel),repair (route not finished),impl both corners extracted,-9.7,-107.2,10.0,,not routed,,,scan_leg_pass.rst
