@@ -321,7 +321,10 @@ def main():
         print('regenerating cases in %s' % scratch)
         write_all(scratch)
         names = sorted(os.listdir(scratch))
-        if sorted(os.listdir(arguments.output)) != sorted(names + ['README.rst']):
+        # Sub-folders hold the hand-written inputs of other checks
+        committed = [name for name in os.listdir(arguments.output)
+                     if os.path.isfile(os.path.join(arguments.output, name))]
+        if sorted(committed) != sorted(names + ['README.rst']):
             print('FAIL: file list differs from %s' % arguments.output)
             return 1
         match, mismatch, errors = filecmp.cmpfiles(scratch, arguments.output, names, shallow=False)

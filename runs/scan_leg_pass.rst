@@ -108,7 +108,7 @@ What it decided:
   ``scripts/check_hop_exceptions.tcl`` (``make hop-exceptions``) stands in:
   on this database each clock pair of the file covers 2 to 4 hold and
   max-delay paths in F1 and F2, and the case
-  ``tests/cases/scan_hops_without_orx_to_core.sdc`` fails it on the pair
+  ``tests/cases/hop_exceptions/scan_hops_without_orx_to_core.sdc`` fails it on the pair
   orx_clk>core_clk.
 - The scan_clk legs work: ``ref_clk_out`` output hold in shift went from
   -228 / -185 / -161 ps (SS / TT / FF, ec528c1) to a pass at SS, -5.5 ps at
@@ -129,3 +129,46 @@ The figures that ``--record`` wrote to ``runs/signoff.csv`` are this run's;
 its ``hold_slack_ns`` of -0.2197 is the lockup hop that only the run without
 the hop file times. With the file, ``scripts/clock_report.tcl`` reads the
 worst F1 and F2 hold on this database as +14.8 ps (slow) and +5.1 ps (fast).
+
+ECO stage on this database, first attempt
+-----------------------------------------
+
+``make eco`` (commit 408cf07) ran on the detailed-route database beside the
+sign-off run. Its own extraction (OpenRCX, the platform's rules, both
+corners) agreed with sign-off's setup figure:
+
+.. code-block:: text
+
+   eco: before repair (extracted)
+   worst slack max -28.43
+   tns max -1671.65
+   worst slack min 4.39
+   eco: scan_clk reaches u_clock_reset.u_ref_test_mux.u_mux through 5 more BUFx2_ASAP7_75t_L
+   eco: 37 SDFHx1 path start flops upsized to SDFHx2
+   worst slack max -26.71
+   tns max -1284.61
+   [INFO RSZ-0034] Found 27 slew violations.
+   [INFO RSZ-0038] Inserted 31 buffers in 22 nets.
+       final |       0 |    1262 |        0 |      2 |     0 |    +0.0% |   -9.688 |     -107.2 |      -75.0 |     20 | u_array_0.u_boundary.product_1\[23\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 1262 instances: 106 up, 0 up match, 0 down, 1156 VT
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+   eco: 1348 new or resized instances
+   eco: 3616 nets to route again
+
+Setup went from -28.4 to -9.7 ps (TNS -1,672 to -107 ps, 20 endpoints),
+mostly by faster Vt; the 27 slew pins were repaired. The router then
+started its first iteration and the kernel's out-of-memory killer ended the
+stage at 28.4 GB resident, with the sign-off run beside it:
+
+.. code-block:: text
+
+   Out of memory: Killed process 5781 (openroad.bin) total-vm:29183284kB, anon-rss:28351140kB, file-rss:12kB, shmem-rss:0kB, UID:0 pgtables:56152kB oom_score_adj:500
+
+It was started again with the machine to itself.
+
+Three attempts at a further step of the stage, which put one buffer ahead
+of each register input whose worst hold path starts at a stream input, to
+cover the shift budget, crashed OpenROAD in probes on the global-route
+database (signal 6 and signal 11 in ``sta::Properties::getProperty`` for
+the startpoint of hold paths). That step was dropped; the sign-off run
+above then showed no stream input missing hold in shift.
