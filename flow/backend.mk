@@ -3,7 +3,7 @@
 # Read from the clock tree on; it has no effect before the chains are stitched
 SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
 
-.PHONY: scan_stitch clock_tree global_route detail_route eco final views backend
+.PHONY: scan_stitch clock_tree global_route detail_route eco_repair eco final views backend
 .PHONY: clock-report vt-share hop-exceptions report-layout
 
 scan_stitch: detail_place
@@ -26,12 +26,18 @@ detail_route: global_route
 	    "flow/detail_route.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/global_route/$(DESIGN).odb" \
 	    $(OPENROAD) flow/detail_route.tcl
 
-# Repair on extracted parasitics and route the touched nets again. Not yet
-# ahead of final: its one trial run was stopped in routing (runs/eco_trial.rst)
-eco: detail_route
-	$(STAGE) eco build/eco/$(DESIGN).odb \
+# Repair on extracted parasitics, then route the touched nets again in a
+# session of its own. Not yet ahead of final: no run has finished routing
+# (runs/eco_trial.rst, runs/scan_leg_pass.rst)
+eco_repair: detail_route
+	$(STAGE) eco_repair build/eco_repair/$(DESIGN).odb \
 	    "flow/eco.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/detail_route/$(DESIGN).odb" \
 	    $(OPENROAD) flow/eco.tcl
+
+eco: eco_repair
+	$(STAGE) eco build/eco/$(DESIGN).odb \
+	    "flow/eco_route.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/eco_repair/$(DESIGN).odb" \
+	    $(OPENROAD) flow/eco_route.tcl
 
 # Fill, the final database, GDS and netlist
 final: detail_route

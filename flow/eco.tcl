@@ -1,11 +1,12 @@
-# ECO on the routed database: slew, setup and hold repair on extracted
-# parasitics, then an incremental route of the nets that it touched
+# ECO on the routed database, first part: slew, setup and hold repair on
+# extracted parasitics, legalization of the changed cells and the global
+# route of the nets that they touch. flow/eco_route.tcl routes them.
 
 source [file dirname [info script]]/common.tcl
 set_thread_count 8
 set flow_corners {slow fast}
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
-set eco_dir $project/build/$eco_stage
+set eco_dir $project/build/${eco_stage}_repair
 file mkdir $eco_dir
 
 open_stage detail_route
@@ -166,23 +167,9 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
-# Route the touched nets on eight threads, which leave room in memory for a
-# sign-off run beside the stage
-set_thread_count 8
-set drc_report $eco_dir/drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-set violations 0
-set channel [open $drc_report]
-while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-    }
-}
-close $channel
-puts "eco: $violations routing violations left"
-
-extract_wires after
-report_progress "after repair (extracted)"
 report_design_area
 
-save_stage $eco_stage
+# The router runs in a session of its own (flow/eco_route.tcl): in this one,
+# beside the timer and the extracted wires, it reached 49 GB in its first
+# iteration and the kernel ended it
+save_stage ${eco_stage}_repair

@@ -164,7 +164,26 @@ stage at 28.4 GB resident, with the sign-off run beside it:
 
    Out of memory: Killed process 5781 (openroad.bin) total-vm:29183284kB, anon-rss:28351140kB, file-rss:12kB, shmem-rss:0kB, UID:0 pgtables:56152kB oom_score_adj:500
 
-It was started again with the machine to itself.
+It was started again with the machine to itself. The repair repeated
+exactly (same counts and slacks at the same thread count); pin access took
+20 minutes, and in the first routing iteration the stage grew from 28.5 GB
+at 10% to 45.8 GB at 20% and was ended again by the kernel, at 49.0 GB:
+
+.. code-block:: text
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:05:01, memory = 28498.70 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:09:29, memory = 45752.45 (MB).
+   Out of memory: Killed process 7129 (openroad.bin) total-vm:49970296kB, anon-rss:49001948kB, file-rss:32kB, shmem-rss:0kB, UID:0 pgtables:96724kB oom_score_adj:0
+
+The router works over the whole block even for 3,616 nets, and in the
+repair session it carries the timer and the extracted wires too. The stage
+is now two: ``make eco_repair`` (``flow/eco.tcl``: extraction, the leg, the
+flops, repair, legalization and the global route of the touched nets) and
+``make eco`` (``flow/eco_route.tcl``: the router alone, 12 threads, then
+extraction and the timing report). The repair part was run again as
+``make eco_repair``; the routing part has not yet run.
 
 Three attempts at a further step of the stage, which put one buffer ahead
 of each register input whose worst hold path starts at a stream input, to

@@ -92,12 +92,15 @@ Open (`signoff/pending` has a row for each miss):
 - Setup misses by 28.4 ps at the slow corner in f1 and f2 (160 endpoints).
   The worst path is about 30 cells of carry logic inside a boundary unit's
   product register, launched 57 ps later on the array_0 clock tree than it
-  is captured. The ECO stage (`make eco`: five more buffers on the ref_clk
-  scan leg, SDFHx2 for the SDFHx1 flops that start failing paths, then
-  repair on extracted wires and an incremental route) took this database
-  from -28.4 to -9.7 ps on its own extraction before the kernel ended its
-  router for want of memory beside the sign-off run; it is not yet ahead of
-  `final`.
+  is captured. The ECO stage (five more buffers on the ref_clk scan leg,
+  SDFHx2 for the SDFHx1 flops that start failing paths, then repair on
+  extracted wires) takes this database from -28.4 to -9.7 ps on its own
+  extraction and repairs the slew pins, but its router was ended twice by
+  the kernel for want of memory (49 GB in its first iteration with the
+  machine to itself, in the session that also held the timer). The stage is
+  now split: `make eco_repair` repairs and global-routes, `make eco` routes
+  in a session of its own. Its routing part has not yet run, and it is not
+  ahead of `final`.
 - In shift, `ref_clk_out` misses output hold by 5.5 ps (TT) and 22.9 ps
   (FF): the scan_clk leg of 13 buffers still leaves the port a little ahead
   of the mean scan_clk arrival at the registers. The ECO stage's five more
@@ -171,10 +174,11 @@ the SLVT share (`scripts/vt_share.tcl`), the utilization of the L
 for the command's exceptions check. Each writes its log and status to
 `build/signoff_checks/`, and the script fails unless all pass and the command
 says SIGNOFF PASS. It takes several hours: the mode-switch netlist run alone
-took 146 and 156 minutes in Icarus on the last two final netlists. `make eco`
-lengthens the ref_clk scan leg, upsizes the flops that start failing setup
-paths, repairs the routed database on extracted wires and routes the touched
-nets again; it is not yet a step of `make final`. `make report-layout` draws
+took 146 and 156 minutes in Icarus on the last two final netlists.
+`make eco_repair` lengthens the ref_clk scan leg, upsizes the flops that
+start failing setup paths and repairs the routed database on extracted
+wires; `make eco` then routes the touched nets in a session of its own.
+Neither is yet a step of `make final`. `make report-layout` draws
 the routed layout, and `make views` writes the hand-off views to
 `build/views/`.
 
