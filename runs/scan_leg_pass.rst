@@ -182,8 +182,18 @@ repair session it carries the timer and the extracted wires too. The stage
 is now two: ``make eco_repair`` (``flow/eco.tcl``: extraction, the leg, the
 flops, repair, legalization and the global route of the touched nets) and
 ``make eco`` (``flow/eco_route.tcl``: the router alone, 12 threads, then
-extraction and the timing report). The repair part was run again as
-``make eco_repair``; the routing part has not yet run.
+extraction and the timing report). The repair part then ran as
+``make eco_repair`` (commit eadcbfd) in 1,767 s with the same figures:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+   eco: 1348 new or resized instances
+   eco: 3616 nets to route again
+   Design area 25336 um^2 51% utilization.
+   eco_repair: done in 1767 s (build/eco_repair/vitreous_dpd.odb)
+
+The routing part has not finished a run.
 
 Three attempts at a further step of the stage, which put one buffer ahead
 of each register input whose worst hold path starts at a stream input, to
