@@ -2,6 +2,9 @@
 # flow/eco.tcl touched, on its global-route guides, then extract and report
 # the timing. The router has the session to itself: beside the timer and
 # the extracted wires of the repair it reached 49 GB in its first iteration.
+# Its one run so far read the guides of every net and routed the whole
+# block again, reaching 47 GB a third of the way through its first
+# iteration, and was stopped (runs/scan_leg_pass.rst).
 
 source [file dirname [info script]]/common.tcl
 # Twelve threads, with nothing else of size beside it, as in detailed route

@@ -35,3 +35,4 @@ netlist simulations on the c4c651a final netlist,final netlist,reset 14 scan 8 m
 whole sign-off run on the c4c651a final database (f1 and f2 without the scan-hop file),final (GDS),f1 f2 shift at SS TT FF extracted,-28.4,-1672,-219.7 (lockup hops without the file; with it f1 and f2 +14.8 SS +5.1 FF; shift ref_clk_out -22.9 FF),0,0 judged markers,19224,155570,scan_leg_pass.rst
 ECO on the c4c651a detailed route beside the sign-off run (router ended by the kernel),repair (route not finished),impl both corners extracted,-9.7,-107.2,10.0,,not routed,,,scan_leg_pass.rst
 ECO on the c4c651a detailed route with the machine to itself (router ended by the kernel at 49 GB),repair (route not finished),impl both corners extracted,-9.7,-107.2,10.0,,not routed,,,scan_leg_pass.rst
+ECO routing part in a session of its own on the eco_repair database (stopped: whole block rerouted),detailed route (stopped at 30% of the first iteration),none,,,,,1643781 at 30%,,,scan_leg_pass.rst

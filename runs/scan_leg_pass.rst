@@ -193,7 +193,25 @@ extraction and the timing report). The repair part then ran as
    Design area 25336 um^2 51% utilization.
    eco_repair: done in 1767 s (build/eco_repair/vitreous_dpd.odb)
 
-The routing part has not finished a run.
+The routing part (``make eco``) then started on that database and was
+stopped after 20 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     1338940
+       Completing 20% with 0 violations.
+       elapsed time = 00:06:09, memory = 40620.39 (MB).
+       Completing 30% with 1643781 violations.
+       elapsed time = 00:09:13, memory = 47342.29 (MB).
+
+In a session of its own the router reads the guides of every net and
+routes the whole block again, rather than the 3,616 touched nets that the
+incremental global route names within one session; at 47.3 GB and 1.6
+million violations a third of the way through its first iteration it
+would not have ended on this machine. Neither form of the stage routes
+here yet. What remains to try: route in the repair session after the
+timer's parasitics are dropped and at fewer threads, or keep in the saved
+database the guides of the touched nets only.
 
 Three attempts at a further step of the stage, which put one buffer ahead
 of each register input whose worst hold path starts at a stream input, to

@@ -97,10 +97,12 @@ Open (`signoff/pending` has a row for each miss):
   extracted wires) takes this database from -28.4 to -9.7 ps on its own
   extraction and repairs the slew pins, but its router was ended twice by
   the kernel for want of memory (49 GB in its first iteration with the
-  machine to itself, in the session that also held the timer). The stage is
-  now split: `make eco_repair` repairs and global-routes, `make eco` routes
-  in a session of its own. Its routing part has not yet run, and it is not
-  ahead of `final`.
+  machine to itself, in the session that also held the timer). Split into
+  `make eco_repair` and `make eco`, the routing part in a session of its
+  own read the guides of every net and set out to route the whole block
+  again (47 GB and 1.6 million violations at 30% of its first iteration),
+  so it was stopped. No form of the stage routes on this machine yet, and
+  it is not ahead of `final`.
 - In shift, `ref_clk_out` misses output hold by 5.5 ps (TT) and 22.9 ps
   (FF): the scan_clk leg of 13 buffers still leaves the port a little ahead
   of the mean scan_clk arrival at the registers. The ECO stage's five more
@@ -177,7 +179,8 @@ says SIGNOFF PASS. It takes several hours: the mode-switch netlist run alone
 took 146 and 156 minutes in Icarus on the last two final netlists.
 `make eco_repair` lengthens the ref_clk scan leg, upsizes the flops that
 start failing setup paths and repairs the routed database on extracted
-wires; `make eco` then routes the touched nets in a session of its own.
+wires; `make eco` then routes in a session of its own, which so far routes
+the whole block again and runs out of memory (`runs/scan_leg_pass.rst`).
 Neither is yet a step of `make final`. `make report-layout` draws
 the routed layout, and `make views` writes the hand-off views to
 `build/views/`.
