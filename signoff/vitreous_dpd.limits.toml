@@ -111,3 +111,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_refresh_cycles"
 max = 1277951
+
+# Outline at RTL freeze: the 2:1 L at 54% starting utilization,
+# W 322.70 um by H 161.35 um
+[[goal]]
+figure = "die_area_um2"
+min = 52000
+max = 52100
