@@ -328,10 +328,11 @@ Scan
 ----
 
 Scan uses eight chains of SDFHx1 flip-flops, stitched by location after
-placement. The plan of about 1,100 flip-flops a chain assumed about 8,800
-flip-flops, and the frozen RTL has 15,482, so each chain holds 1,935 or
-1,936, with lockup latches where a chain passes from one
-clock tree to another. No chain ends on the first stage of a synchronizer. In
+placement. The frozen RTL has 15,482 flip-flops, so each chain holds 1,935 or
+1,936 of them (chain file of ``make final`` at commit c4c651a), and a
+shift through the longest chain takes 1,936 ``scan_clk`` cycles. A lockup
+latch is placed where a chain passes from one clock tree to another. No chain
+ends on the first stage of a synchronizer. In
 shift mode ``test_mode`` and ``scan_en`` are high and ``scan_clk`` reaches
 every register through the test muxes. Clock gates are LVT ICG cells behind
 ``dpd_clock_gate``, with their test enable on ``scan_en``.

@@ -126,8 +126,10 @@ Open (`signoff/pending` has a row for each miss):
   legs (about 14,600 before): most on ordinary scan hops, 40 to 45 ps short
   at the fast corner, and on the observation crossings with test_mode high
   and scan_en free. Global route adds 1,204 (`runs/scan_leg_trial.rst`).
-- Size. Synthesis gives 135,321 cells against the estimate of about 52,000,
-  and the chains hold 1,935 flops each against the plan's 1,100. Most of the
+- Size. Synthesis of the frozen RTL at `ROTATION_CELLS` = 3 gives 135,321
+  standard cells (135,331 with the ten macros, `build/synth/synth_stat.txt`)
+  against the estimate of about 52,000. Its 15,482 flops make eight scan
+  chains of 1,935 or 1,936, the specification's chain length. Most of the
   excess is the registers that the architecture asks for (two row sets and
   (c, s) queues in every cell, two diagonal and reciprocal sets in every
   boundary unit) and the multipliers. P = 3 stays, as the nearer of the two
