@@ -1,19 +1,4 @@
-# Scan-hop exceptions: does each clock pair of the hop file cover paths?
-#
-# In F1 and F2 at the fast corner, on the final database without
-# parasitics, each SI pin that a scan lockup latch drives is timed first
-# with the mode's own constraints and then again after the hop file is read
-# on top. A hold path that is timed before and gone after is covered by one
-# of the file's set_false_path -hold commands; a setup path whose report
-# names max_delay only after is covered by one of its set_max_delay
-# commands. The pins are sorted by the clocks of the latch and of the
-# capturing flop, which is how the file's commands differ from each other.
-# The check fails when a clock pair that the file names has no covered hold
-# path or no covered setup path in any mode, when a hop pin is timed across
-# a pair that the file does not name, or when a report cannot be read.
-#
-# It stands in for the sign-off command's exceptions check, which counts the
-# file's commands as matching no path (signoff/pending).
+# Scan-hop exception coverage
 #
 # HOP_ODB: the database (build/final/vitreous_dpd.odb by default)
 # HOP_SDC: the hop file (constraints/vitreous_dpd_scan_hops.sdc by default)
@@ -22,11 +7,8 @@ source [file dirname [file normalize [info script]]]/../flow/common.tcl
 set database_file [expr {[info exists ::env(HOP_ODB)] ? [file normalize $::env(HOP_ODB)] : "$project/build/final/$design.odb"}]
 set hop_file [expr {[info exists ::env(HOP_SDC)] ? [file normalize $::env(HOP_SDC)] : "$project/constraints/vitreous_dpd_scan_hops.sdc"}]
 set modes {f1 f2}
-# The pairs that the file names, launching clock first; ref_clk_f2 counts
-# as ref_clk
-set pairs {core_clk>ref_clk core_clk>orx_clk orx_clk>core_clk ref_clk>core_clk}
 
-# One session for each mode, since a session holds one set of constraints
+# Run one session for each mode, since a session holds one set of constraints
 if {![info exists ::env(HOP_MODE)]} {
     foreach file [list $database_file $hop_file] {
         if {![file exists $file]} {
@@ -46,36 +28,33 @@ if {![info exists ::env(HOP_MODE)]} {
     puts "check_hop_exceptions: $database_file with $hop_file, modes $modes"
     catch {exec sh -c "[join $commands \n]\nwait"}
 
+    # Collect each mode's results
     set failed 0
-    set hold_covered [dict create]
-    set setup_covered [dict create]
+    set lockups {}
+    set covered [dict create]
+    set shared [dict create]
     foreach mode $modes {
         set log $work/$mode.log
         set ended 0
         set channel [open $log]
         foreach line [split [read $channel] \n] {
-            if {[regexp {^check_hop_exceptions: (\S+) pin (\S+) pair (\S+) hold (\S+) setup (\S+)$} $line -> line_mode pin pair hold setup]} {
+            if {[regexp {^check_hop_exceptions: \S+ command (\S+) (\S+) .* covers (\d+) new and (\d+) shared$} $line -> kind lockup new old]} {
                 puts $line
-                if {$hold eq "same-clock"} {
-                    continue
+                dict incr covered "$kind $lockup" [expr {$new + $old}]
+                dict incr shared "$kind $lockup" $old
+            } elseif {[regexp {^check_hop_exceptions: \S+ lockup (\S+) } $line -> lockup]} {
+                puts $line
+                if {$lockup ni $lockups} {
+                    lappend lockups $lockup
                 }
-                if {$pair ni $pairs} {
-                    puts "check_hop_exceptions: $mode $pin is a hop across $pair, which the file does not name: FAIL"
-                    incr failed
-                    continue
-                }
-                if {$hold eq "covered"} {
-                    dict incr hold_covered $pair
-                }
-                if {$setup eq "covered"} {
-                    dict incr setup_covered $pair
-                }
-            } elseif {[regexp {^check_hop_exceptions: (\S+) ended, (\d+) hop pins$} $line -> line_mode count]} {
+            } elseif {[regexp {^check_hop_exceptions: \S+ ended, } $line]} {
                 puts $line
                 set ended 1
             } elseif {[string match "check_hop_exceptions: *FAIL*" $line]} {
                 puts $line
                 incr failed
+            } elseif {[string match "check_hop_exceptions: *" $line]} {
+                puts $line
             }
         }
         close $channel
@@ -84,34 +63,46 @@ if {![info exists ::env(HOP_MODE)]} {
             incr failed
         }
     }
-    foreach pair $pairs {
-        set hold [expr {[dict exists $hold_covered $pair] ? [dict get $hold_covered $pair] : 0}]
-        set setup [expr {[dict exists $setup_covered $pair] ? [dict get $setup_covered $pair] : 0}]
-        set verdict [expr {$hold > 0 && $setup > 0 ? "PASS" : "FAIL"}]
-        puts "check_hop_exceptions: $pair: hold exception covers $hold pins, max delay covers $setup pins: $verdict"
-        if {$verdict eq "FAIL"} {
-            incr failed
+
+    # Judge each latch's two commands over both modes
+    foreach lockup [lsort $lockups] {
+        foreach kind {max_delay hold} {
+            set key "$kind $lockup"
+            set count [expr {[dict exists $covered $key] ? [dict get $covered $key] : 0}]
+            set old [expr {[dict exists $shared $key] ? [dict get $shared $key] : 0}]
+            set verdict [expr {$count > 0 ? "PASS" : "FAIL"}]
+            puts "check_hop_exceptions: $lockup $kind command covers $count paths in f1 and f2 ($old shared with the mode's own exceptions): $verdict"
+            if {$verdict eq "FAIL"} {
+                incr failed
+            }
         }
+    }
+    if {![llength $lockups]} {
+        puts "check_hop_exceptions: no lockup latch was reported: FAIL"
+        incr failed
     }
     if {$failed} {
         puts "check_hop_exceptions: FAIL, $failed results failed"
         exit 1
     }
-    puts "check_hop_exceptions: PASS"
+    puts "check_hop_exceptions: PASS, [expr {2 * [llength $lockups]}] commands for [llength $lockups] lockup latches"
     exit 0
 }
 
 # One mode
 set mode $::env(HOP_MODE)
-set_thread_count 1
+set_thread_count 2
 set flow_corners {fast}
 read_libraries
 read_db $database_file
 set clock_tree_built 1
 read_sdc $project/constraints/vitreous_dpd_$mode.sdc
+puts "check_hop_exceptions: $mode started on [file tail $database_file]"
 
+# Find the SI pins that each lockup latch drives
 set block [ord::get_db_block]
-set hop_pins {}
+set hop_pins [dict create]
+set pin_objects [dict create]
 foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} continue
     set net [[$inst findITerm Q] getNet]
@@ -121,72 +112,163 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend hop_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            dict lappend hop_pins [$inst getName] [get_full_name $pin]
+            dict set pin_objects [get_full_name $pin] $pin
         }
     }
 }
-if {![llength $hop_pins]} {
+if {![dict size $hop_pins]} {
     puts "check_hop_exceptions: $mode no lockup latch found: FAIL"
     exit 1
 }
 
-# Report one path to a pin into a string
-set report_file $project/build/check_hop_exceptions/${mode}_path.rpt
-proc path_report {pin delay} {
-    global report_file
-    report_checks -path_delay $delay -to [get_pins $pin] -format full > $report_file
-    set channel [open $report_file]
-    set text [read $channel]
-    close $channel
-    return $text
+# Worst path to a pin: launching clock, capturing clock, slack (ps, the
+# mode's unit) and whether a max or min delay bounds it
+proc worst_path {pin delay} {
+    set ends [find_timing_paths -path_delay $delay -to [dict get $::pin_objects $pin]]
+    if {![llength $ends]} {
+        return {}
+    }
+    set end [lindex $ends 0]
+    return [list [get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]] \
+        [format %.1f [get_property $end slack]] [$end is_path_delay]]
 }
 
-# Clocks of a report, and whether it holds a timed path
-proc read_report {text} {
-    if {[string match "*No paths found*" $text]} {
-        return [list none {} {}]
-    }
-    if {![regexp {Startpoint: \S+ \([^)]*clocked by (\S+)\)} $text -> launch] ||
-        ![regexp {Endpoint: \S+\s+\([^)]*clocked by (\S+)\)} $text -> capture] ||
-        ![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text]} {
-        return [list unread {} {}]
-    }
-    return [list timed [string map {ref_clk_f2 ref_clk} $launch] [string map {ref_clk_f2 ref_clk} $capture]]
-}
-
+# Time every hop pin with the mode's own constraints
 set before [dict create]
-foreach pin $hop_pins {
-    dict set before $pin [list [path_report $pin min] [path_report $pin max]]
+dict for {lockup pins} $hop_pins {
+    foreach pin $pins {
+        dict set before $pin [list [worst_path $pin min] [worst_path $pin max]]
+    }
+}
+
+# Read the hop file, noting each exception it makes
+# The commands live in the sta namespace, where read_sdc evaluates the file,
+# and are imported into the global one, so both names must lead to the
+# noting procedure. Its body must parse as a list, because the timer reads
+# the calling frames to find the SDC line.
+set hop_commands {}
+set origins [dict create]
+foreach command {set_max_delay set_false_path} {
+    set origin [namespace origin ::$command]
+    dict set origins $command $origin
+    if {$origin ne "::$command"} {
+        rename ::$command {}
+    }
+    rename $origin ${origin}_checked
+    proc $origin {args} [format {
+        lappend ::hop_commands [list %1$s $args]
+        uplevel 1 [linsert $args 0 %2$s_checked]
+    } $command $origin]
+    if {$origin ne "::$command"} {
+        interp alias {} ::$command {} $origin
+    }
 }
 read_sdc $hop_file
-foreach pin $hop_pins {
-    lassign [dict get $before $pin] min_before max_before
-    set min_after [path_report $pin min]
-    set max_after [path_report $pin max]
-    lassign [read_report $min_before] min_state launch capture
-    lassign [read_report $max_before] max_state max_launch max_capture
-    if {$min_state eq "none" && $max_state eq "timed"} {
-        # Hold to this pin is not timed by the mode's own constraints (a
-        # synchronizer's first stage), so it needs no hold exception
-        lassign [read_report $max_after] max_after_state
-        set setup [expr {[string match "*max_delay*" $max_after] &&
-            ![string match "*max_delay*" $max_before] ? "covered" : "not-covered"}]
-        puts "check_hop_exceptions: $mode pin $pin pair $max_launch>$max_capture hold untimed setup $setup"
-        continue
+dict for {command origin} $origins {
+    if {$origin ne "::$command"} {
+        interp alias {} ::$command {}
     }
-    if {$min_state ne "timed" || $max_state ne "timed"} {
-        puts "check_hop_exceptions: $mode $pin has no readable path without the hop file (hold $min_state, setup $max_state): FAIL"
-        continue
+    rename $origin {}
+    rename ${origin}_checked $origin
+    if {$origin ne "::$command"} {
+        namespace eval :: [list namespace import $origin]
     }
-    if {$launch eq $capture} {
-        # A lockup between two registers of one clock needs no exception
-        puts "check_hop_exceptions: $mode pin $pin pair $launch>$capture hold same-clock setup same-clock"
-        continue
-    }
-    lassign [read_report $min_after] min_after_state
-    set hold [expr {$min_after_state eq "none" ? "covered" : "timed"}]
-    set setup [expr {[string match "*max_delay*" $max_after] &&
-        ![string match "*max_delay*" $max_before] ? "covered" : "not-covered"}]
-    puts "check_hop_exceptions: $mode pin $pin pair $launch>$capture hold $hold setup $setup"
 }
-puts "check_hop_exceptions: $mode ended, [llength $hop_pins] hop pins"
+puts "check_hop_exceptions: $mode hop file made [llength $hop_commands] exceptions"
+
+# Slack of a path for the log
+proc path_text {path} {
+    if {![llength $path]} {
+        return "untimed"
+    }
+    lassign $path launch capture slack bounded
+    return "$slack ps ($launch to $capture, [expr {$bounded ? "bounded" : "clocked"}])"
+}
+
+# Time every hop pin again
+set after [dict create]
+dict for {lockup pins} $hop_pins {
+    foreach pin $pins {
+        set min_path [worst_path $pin min]
+        set max_path [worst_path $pin max]
+        dict set after $pin [list $min_path $max_path]
+        lassign [dict get $before $pin] min_before max_before
+        puts "check_hop_exceptions: $mode lockup $lockup to $pin:\
+            hold slack [path_text $min_before] before, [path_text $min_path] after;\
+            max slack [path_text $max_before] before, [path_text $max_path] after"
+
+        # Fail a hop that keeps a hold check or loses its bound
+        if {[llength $min_path] && [lindex $min_path 0] ne [lindex $min_path 1]} {
+            puts "check_hop_exceptions: $mode $pin keeps a hold check from [lindex $min_path 0] to [lindex $min_path 1]: FAIL"
+        }
+        if {![llength $max_path] || ![lindex $max_path 3] || [lindex $max_path 2] < 0} {
+            puts "check_hop_exceptions: $mode $pin is not bounded with positive slack after the hop file: FAIL"
+        }
+    }
+}
+
+# Judge each exception against the latch whose SI pins it names
+set lockup_of_pin [dict create]
+dict for {lockup pins} $hop_pins {
+    foreach pin $pins {
+        dict set lockup_of_pin $pin $lockup
+    }
+}
+foreach entry $hop_commands {
+    lassign $entry command arguments
+    set kind [expr {$command eq "set_max_delay" ? "max_delay" : "hold"}]
+    if {$command eq "set_false_path" && "-hold" ni $arguments} {
+        puts "check_hop_exceptions: $mode set_false_path without -hold in the hop file: FAIL"
+        continue
+    }
+    set from_clocks {}
+    set to_pins {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        switch -- [lindex $arguments $index] {
+            -from {
+                set from_clocks [lmap clock [lindex $arguments [incr index]] {get_name $clock}]
+            }
+            -to {
+                set to_pins [lsort [lmap pin [lindex $arguments [incr index]] {get_full_name $pin}]]
+            }
+            -through - -rise_from - -fall_from - -rise_to - -fall_to {
+                incr index
+            }
+        }
+    }
+    set lockups [lsort -unique [lmap pin $to_pins {expr {[dict exists $lockup_of_pin $pin] ? [dict get $lockup_of_pin $pin] : "none"}}]]
+    if {![llength $from_clocks] || [llength $lockups] != 1 || $lockups eq "none" ||
+        $to_pins ne [lsort [dict get $hop_pins $lockups]]} {
+        puts "check_hop_exceptions: $mode $command from {$from_clocks} to {$to_pins} does not name exactly one lockup latch's SI pins: FAIL"
+        continue
+    }
+
+    # A path is covered anew when the command changes it, and shared when
+    # the mode's own exceptions had already done the same (a synchronizer's
+    # first stage)
+    set new 0
+    set old 0
+    foreach pin $to_pins {
+        lassign [dict get $before $pin] min_before max_before
+        lassign [dict get $after $pin] min_after max_after
+        set launch [lindex $max_before 0]
+        if {$launch ni $from_clocks} continue
+        if {$kind eq "hold"} {
+            if {[llength $min_before] && [lindex $min_before 0] in $from_clocks && ![llength $min_after]} {
+                incr new
+            } elseif {![llength $min_before] && ![llength $min_after]} {
+                incr old
+            }
+        } else {
+            if {![lindex $max_before 3] && [lindex $max_after 3] && [lindex $max_after 0] in $from_clocks} {
+                incr new
+            } elseif {[lindex $max_before 3] && [lindex $max_after 3]} {
+                incr old
+            }
+        }
+    }
+    puts "check_hop_exceptions: $mode command $kind $lockups from [join $from_clocks ,] to [join $to_pins ,] covers $new new and $old shared"
+}
+puts "check_hop_exceptions: $mode ended, [dict size $hop_pins] lockup latches, [llength $hop_commands] commands"

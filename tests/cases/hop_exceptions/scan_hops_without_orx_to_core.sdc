@@ -1,59 +1,85 @@
 # Bad input for scripts/check_hop_exceptions.tcl, written from
-# constraints/vitreous_dpd_scan_hops.sdc by leaving out the two commands of
-# the hop from orx_clk to core_clk. The check must fail on the pair
-# orx_clk>core_clk.
+# constraints/vitreous_dpd_scan_hops.sdc by leaving out the commands of the
+# latches that orx_clk launches into core_clk. The check must fail on those
+# latches (scan_lockup_5_1 and scan_lockup_6_1 on the c4c651a chains).
 # Vitreous-DPD, scan hops between functional clocks
 #
-# Read after the mode's own file in F1, F2 and the implementation. It has an
-# effect only once the chains are stitched, since before that there is no
-# lockup latch.
+# A scan chain passes from one of the core_clk, ref_clk and orx_clk trees to
+# another only through a lockup latch (scan_lockup_*), which is clocked by
+# the launching flop's clock and drives the SI pin of a flop on the next
+# tree. An SDFH flop reads SI only while scan_en is 1, and then the test
+# muxes put scan_clk on every tree, so a hop is a real path in shift mode
+# alone, where it is timed against scan_clk. In F1, F2 and the
+# implementation each hop therefore keeps a bound of one period of its
+# launching clock without clock latency, which covers half a period to the
+# latch opening plus the latch and the wire, and has no hold check. Every
+# command runs from one latch's launching clock to exactly the SI pins that
+# the latch drives, which are on another tree, so no path inside one clock
+# is excepted and no other crossing between the two clocks is touched.
 #
-# A scan chain passes between the core_clk, ref_clk and orx_clk trees only
-# through a lockup latch (scan_lockup_*), clocked by the launching flop's
-# clock, whose output drives the SI pin of a flop on the next tree. An SDFH
-# flop reads SI only while scan_en is 1, and then the test muxes put
-# scan_clk on every tree, so these hops are timed in shift mode against
-# scan_clk. While the functional clocks run, scan_en is 0 and an SI pin
-# changes no state, so no hop from one functional clock to another is a
-# functional path. Each exception below runs between two different clocks;
-# no path inside one clock is excepted.
+# The file is read after the mode's own constraints. It does nothing before
+# the chains are stitched, since there is no lockup latch then.
 
-# Each hop keeps a bound of one period of its launching clock, without clock
-# latency, and has no hold check, since no functional clock edge captures
-# shift data. The lockup latch opens on the low phase of the launching
-# clock, so a hop arrives half a launching period after the edge, plus the
-# latch and the wire: a full launching period bounds it. The chains have
-# hops from core_clk to ref_clk, from core_clk to orx_clk, from ref_clk to
-# core_clk and from orx_clk to core_clk (two each); no chain passes between
-# ref_clk and orx_clk, so those pairs get no command.
-# The implementation constraints have a second divided clock, ref_clk_f2,
-# which gets the same commands as ref_clk.
+# Find the tree that clocks a pin
+# Walk back through clock buffers and clock gates to the tree's test mux
+# (u_clock_reset.u_core_test_mux.u_mux and so on). This reads the netlist
+# alone, so it gives the same answer before and after the tree is built and
+# whichever clocks the session has created.
+proc scan_hop_tree {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {u_(core|ref|orx)_test_mux\.u_mux$} [get_full_name $cell] -> tree]} {
+            return $tree
+        }
+        set gate_clock [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GCLK"]] && [llength $gate_clock] == 1} {
+            set pin $gate_clock
+        } elseif {[llength $inputs] == 1} {
+            set pin $inputs
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
 
-set scan_lockups [get_pins -quiet scan_lockup_*/Q]
-if {[llength $scan_lockups]} {
-    set core_group [get_clocks core_clk]
-    set core_hop_period [get_property $core_group period]
-    set ref_group [get_clocks -quiet {ref_clk ref_clk_f2}]
-    set orx_group [get_clocks orx_clk]
+# Bound each tree's hops
+# ref_clk is a generated clock and has no period yet when this file is
+# read, so its hops get the longer ref_clk period, that of F2 (four core_clk
+# periods). The implementation's ref_clk_f2 launches on the same tree and
+# gets the same commands. It is absent while the tree is built, hence
+# -quiet.
+set scan_hop_period [get_property [get_clocks core_clk] period]
+set scan_hop_launch [dict create \
+    core [list [get_clocks core_clk] $scan_hop_period] \
+    ref [list [get_clocks -quiet {ref_clk ref_clk_f2}] [expr {4 * $scan_hop_period}]] \
+    orx [list [get_clocks orx_clk] [get_property [get_clocks orx_clk] period]]]
 
-    # Hop from core_clk to ref_clk, read only in shift
-    set_max_delay $core_hop_period -ignore_clock_latency -from $core_group -through $scan_lockups -to $ref_group
-    # Hop from core_clk to ref_clk has no functional hold check
-    set_false_path -hold -from $core_group -through $scan_lockups -to $ref_group
+foreach scan_lockup [get_cells -quiet scan_lockup_*] {
+    set lockup_name [get_full_name $scan_lockup]
+    set lockup_tree [scan_hop_tree [get_pins $lockup_name/CLK]]
+    set scan_inputs [get_fanout -from [get_pins $lockup_name/Q] -flat -endpoints_only]
+    if {$lockup_tree eq "" || ![llength $scan_inputs]} {
+        error "scan hop: $lockup_name has no clock tree or drives no SI pin"
+    }
+    lassign [dict get $scan_hop_launch $lockup_tree] launch_clock hop_bound
 
-    # Hop from core_clk to orx_clk, read only in shift
-    set_max_delay $core_hop_period -ignore_clock_latency -from $core_group -through $scan_lockups -to $orx_group
-    # Hop from core_clk to orx_clk has no functional hold check
-    set_false_path -hold -from $core_group -through $scan_lockups -to $orx_group
+    # Leave out the hops from orx_clk
+    if {$lockup_tree eq "orx"} continue
 
-    set orx_hop_period [get_property $orx_group period]
+    # Name no -through on the latch output. A path search (find_timing_paths)
+    # with -from a clock and -through a latch output finds no path in
+    # OpenSTA, although an exception of that form holds, so such a command
+    # cannot be shown to cover its hop. Every path into these SI pins leaves
+    # the latch output anyway.
 
-    # A generated clock has no period yet when this file is read, so the hops
-    # that ref_clk launches get its longer period, that of F2, four core_clk
-    # periods
-    set ref_hop_period [expr {4 * $core_hop_period}]
-    # Hop from ref_clk to core_clk, read only in shift
-    set_max_delay $ref_hop_period -ignore_clock_latency -from $ref_group -through $scan_lockups -to $core_group
-    # Hop from ref_clk to core_clk has no functional hold check
-    set_false_path -hold -from $ref_group -through $scan_lockups -to $core_group
+    # Bound the hop to its launching period, since only shift data crosses here
+    set_max_delay $hop_bound -ignore_clock_latency -from $launch_clock -to $scan_inputs
+    # Drop the hop's hold check, since no functional edge captures shift data
+    set_false_path -hold -from $launch_clock -to $scan_inputs
 }
