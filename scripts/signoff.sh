@@ -35,9 +35,12 @@ done
 
 # Start the long checks first
 start_check signoff signoff run signoff/vitreous_dpd.toml -j "$cores" --out build/signoff/vitreous_dpd
-# The mode-switch script finds the mux output net in the netlist itself
-start_check mode_switch bash sim/run_mode_switch.sh --netlist $final.v
-start_check scan_shift bash sim/run_scan_shift.sh --netlist $final.v --chains $final.chains
+# The mode-switch script finds the mux output net in the netlist itself.
+# Each Verilator build gets two cores beside the sign-off command, and a
+# bench that Verilator cannot build runs in Icarus.
+start_check mode_switch env SIM_BUILD_JOBS=2 bash sim/run_mode_switch.sh --simulator auto --netlist $final.v
+start_check scan_shift env SIM_BUILD_JOBS=2 bash sim/run_scan_shift.sh --simulator auto --netlist $final.v \
+    --chains $final.chains
 start_check reset_xcheck bash sim/run_reset_xcheck.sh --netlist $final.v
 
 # Database checks, one at a time

@@ -22,6 +22,29 @@ SPECIFY = re.compile(r'\n[^\n]*Timing check placeholders.*?endspecify\n', re.S)
 
 SUFFIXES = ['_ASAP7_75t_L', '_ASAP7_75t_SL']
 
+SEQUENTIAL_FILE = 'asap7sc7p5t_SEQ_RVT_TT_220101.v'
+
+# Behaviour of each sequential family, as in the kit's tables, for Verilator
+SEQUENTIAL = [
+    (re.compile(r'^DFFASRHQNx\d+$'),
+     '    always @(posedge CLK or negedge RESETN or negedge SETN)\n'
+     '        if (!SETN) QN <= 1\'b0;\n'
+     '        else if (!RESETN) QN <= 1\'b1;\n'
+     '        else QN <= ~D;\n'),
+    (re.compile(r'^DFFHQNx\d+$'), '    always @(posedge CLK) QN <= ~D;\n'),
+    (re.compile(r'^DFFHQx\d+$'), '    always @(posedge CLK) Q <= D;\n'),
+    (re.compile(r'^DFFLQNx\d+$'), '    always @(negedge CLK) QN <= ~D;\n'),
+    (re.compile(r'^DFFLQx\d+$'), '    always @(negedge CLK) Q <= D;\n'),
+    (re.compile(r'^SDFHx\d+$'), '    always @(posedge CLK) QN <= ~(SE ? SI : D);\n'),
+    (re.compile(r'^SDFLx\d+$'), '    always @(negedge CLK) QN <= ~(SE ? SI : D);\n'),
+    (re.compile(r'^DHLx\d+$'), '    always @(CLK or D) if (CLK) Q = D;\n'),
+    (re.compile(r'^DLLx\d+$'), '    always @(CLK or D) if (!CLK) Q = D;\n'),
+    (re.compile(r'^ICGx\w+$'),
+     '    reg enable;\n'
+     '    always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;\n'
+     '    assign GCLK = CLK & enable;\n'),
+]
+
 MODULE = re.compile(r'^\s*module\s+(\w+)_ASAP7_75t_R\b\s*(?:\(([^)]*)\))?\s*;', re.M)
 DIRECTION = re.compile(r'^\s*(input|output)\s+([^;]+);', re.M)
 
@@ -77,6 +100,44 @@ def write_cells(stdcell, output):
     return count
 
 
+def sequential_module(base, ports):
+    for pattern, body in SEQUENTIAL:
+        if pattern.match(base):
+            break
+    else:
+        return None
+    lines = ['module %s_ASAP7_75t_R (%s);' % (base, ', '.join(port for port, _ in ports))]
+    for port, direction in ports:
+        kind = direction
+        if direction == 'output' and not base.startswith('ICG'):
+            kind = 'output reg'
+        lines.append('    %s %s;' % (kind, port))
+    lines.append(body.rstrip('\n'))
+    lines.append('endmodule')
+    return '\n'.join(lines) + '\n'
+
+
+def write_sequential(stdcell, output):
+    path = os.path.join(stdcell, SEQUENTIAL_FILE)
+    if not os.path.isfile(path):
+        raise SystemExit('missing kit model %s' % path)
+    count = 0
+    with open(output, 'w') as out:
+        out.write(header())
+        out.write('// Sequential cells for Verilator. Verilator evaluates the kit\'s tables in\n')
+        out.write('// one pass, so a flop could take its predecessor\'s new bit on the same\n')
+        out.write('// edge, and these flops update with nonblocking assignments instead.\n')
+        out.write('// Every cell has zero delay, as in the Icarus run.\n\n')
+        for base, ports in cell_modules(path):
+            module = sequential_module(base, ports)
+            if module is None:
+                print('make_sim_models: no Verilator model of %s, so a netlist that uses it runs in Icarus' % base)
+                continue
+            out.write(module)
+            count += 1
+    return count
+
+
 def write_ram(platform_verilog, name, output):
     path = os.path.join(platform_verilog, name + '.v')
     if not os.path.isfile(path):
@@ -110,6 +171,11 @@ def main():
     cells = write_cells(os.path.join(platform_verilog, 'stdcell'),
                         os.path.join(args.output, 'asap7_cell_wrappers.v'))
     print('make_sim_models: %d cell wrappers' % cells)
+
+    # Write the sequential cells for Verilator
+    sequential = write_sequential(os.path.join(platform_verilog, 'stdcell'),
+                                  os.path.join(args.output, 'asap7_sequential_cells.v'))
+    print('make_sim_models: %d sequential cells for Verilator' % sequential)
 
     # Write the corrected capture macros
     for name in RAM_MODELS:

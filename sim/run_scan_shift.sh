@@ -6,11 +6,12 @@ cd "$(dirname "$0")/.."
 source sim/sim_common.sh
 
 usage() {
-    echo "usage: sim/run_scan_shift.sh [--netlist FILE] [--chains FILE] [--top NAME] [--planted]"
+    echo "usage: sim/run_scan_shift.sh [--netlist FILE] [--chains FILE] [--top NAME] [--simulator S] [--planted]"
     echo "  --netlist FILE  netlist with stitched chains (build/final/vitreous_dpd.v)"
     echo "  --chains FILE   one line per chain: scan_in pin, scan_out pin, length, inversions"
     echo "                  (build/final/vitreous_dpd.chains)"
     echo "  --top NAME      top module of the netlist (vitreous_dpd)"
+    echo "  --simulator S   auto, verilator or icarus (auto: Verilator, Icarus if it cannot build)"
     echo "  --planted       also shift a copy with one flop bypassed and a chain file"
     echo "                  with one wrong length, which must fail"
 }
@@ -18,6 +19,7 @@ usage() {
 netlist=build/final/vitreous_dpd.v
 chains=build/final/vitreous_dpd.chains
 top=vitreous_dpd
+simulator=auto
 planted=0
 while [ $# -gt 0 ]; do
     case $1 in
@@ -31,6 +33,10 @@ while [ $# -gt 0 ]; do
             ;;
         --top)
             top=${2:-}
+            shift 2 || { usage; exit 2; }
+            ;;
+        --simulator)
+            simulator=${2:-}
             shift 2 || { usage; exit 2; }
             ;;
         --planted)
@@ -47,6 +53,7 @@ done
 build=build/sim/scan_shift
 mkdir -p "$build"
 check_tools iverilog vvp python3 timeout
+choose_simulator scan_shift
 for file in "$netlist" "$chains"; do
     if [ ! -f "$file" ]; then
         fail "$file is missing"
@@ -71,14 +78,13 @@ run_bench() {
         return
     fi
     sed "s/^/  $name /" "$directory/wiring.log" >&2
-    if ! compile "$directory/compile.log" -I "$directory" -o "$directory/sim.vvp" -s scan_shift_tb \
-            sim/scan_shift_tb.sv "$netlist" "${models[@]}"; then
+    if ! build_bench "$directory" scan_shift_tb sim/scan_shift_tb.sv "$netlist" "${models[@]}"; then
         echo "build"
         return
     fi
 
     # Show the progress lines as they come, on stderr beside the result
-    timeout 7200 vvp -n "$directory/sim.vvp" 2>&1 |
+    timeout 7200 "${simulate[@]}" 2>&1 |
         tee "$directory/sim.log" |
         grep --line-buffered -E '^scan_shift: [0-9]+ (chains|of)' |
         sed -u "s/^/  $name /" >&2
@@ -99,7 +105,7 @@ report() {
             fail "$name: chain wiring: $(tail -n 1 "$directory/wiring.log")"
             ;;
         build)
-            fail "$name: bench does not compile (see $directory/compile.log)"
+            fail "$name: bench does not compile (see $directory/compile.log or verilator.log)"
             ;;
         crash)
             fail "$name: bench did not run to its end (see $directory/sim.log)"
@@ -114,6 +120,9 @@ report() {
             done < "$directory/sim.log"
             ;;
     esac
+    if [ -f "$directory/simulator" ]; then
+        echo "  $name: simulated in $(cat "$directory/simulator")"
+    fi
 }
 
 echo "scan_shift: netlist $netlist, chains $chains"
