@@ -313,9 +313,79 @@ place_edge_pins [concat [bus orx_data 15] orx_valid orx_rst_n] M4 [list right $n
 place_edge_pins [concat orx_clk [bus orx_data 31 16]] M5 [list bottom $notch_y] \
     $notch_x [expr {$notch_x + ($width - $notch_x) / 2}]
 
-# Clocks, resets and test on the top edge above the control column and the
-# back-substitution
+# Find each flop's clock tree by its test mux
+set tree_of_net [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {u_(\w+)_test_mux\.u_mux$} [$inst getName] -> tree]} {
+        dict set tree_of_net [[$inst getFirstOutput] getNet] $tree
+    }
+}
+proc clock_tree_of {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $::tree_of_net $net]} {
+            return [dict get $::tree_of_net $net]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[$inst findITerm A] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# Weigh each zone's centre by its core_clk flops
+set zone_of_unit {
+    u_stream_rx control u_stream_tx control u_registers control u_scheduler control
+    u_clock_reset control top control u_ref_capture capture u_basis capture
+    u_back_substitution back_substitution u_obs_capture observation
+    u_array_0 array_0 u_array_1 array_1
+}
+proc zone_centre {rectangles} {
+    set area 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach rectangle $rectangles {
+        lassign $rectangle left bottom right top
+        set piece [expr {($right - $left) * ($top - $bottom)}]
+        set area [expr {$area + $piece}]
+        set sum_x [expr {$sum_x + $piece * ($left + $right) / 2}]
+        set sum_y [expr {$sum_y + $piece * ($bottom + $top) / 2}]
+    }
+    return [list [expr {$sum_x / $area}] [expr {$sum_y / $area}]]
+}
+set core_flops 0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst [$block getInsts] {
+    if {![string match DFFHQN* [[$inst getMaster] getName]]} continue
+    if {[clock_tree_of [[$inst findITerm CLK] getNet]] ne "core"} continue
+    set unit [expr {[dict exists $unit_of $inst] ? [dict get $unit_of $inst] : "top"}]
+    lassign [zone_centre [dict get $zones [dict get $zone_of_unit $unit]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr core_flops
+}
+set sink_x [expr {$sum_x / $core_flops}]
+set sink_y [expr {$sum_y / $core_flops}]
+puts [format "core_clk: %d flops, centroid of the zone plan at %.1f %.1f um" $core_flops $sink_x $sink_y]
+
+# Clocks, resets and test on the top edge, core_clk above the core_clk
+# centroid so that its trunk runs straight down into the register mass, and
+# scan_clk beside it. The other pins keep a 5.6 um pitch on either side.
 set top_pins [concat [bus scan_in 7] core_rst_n test_mode core_clk scan_clk scan_en [bus scan_out 7]]
-place_edge_pins $top_pins M5 [list top $height] [expr {$core_left + 2}] $capture_right
+set top_pitch 5.6
+set clock_index [lsearch $top_pins core_clk]
+set top_from [expr {$sink_x - ($clock_index + 0.5) * $top_pitch}]
+set top_to [expr {$top_from + [llength $top_pins] * $top_pitch}]
+if {$top_from < $core_left || $top_to > $core_right} {
+    error "top pins from $top_from to $top_to um leave the top edge"
+}
+place_edge_pins $top_pins M5 [list top $height] $top_from $top_to
 
 save_stage floorplan
