@@ -199,57 +199,69 @@ Clocks
      -
      - 10 ns
 
-``core_clk`` enters at the top, passes a test mux at the pin (``scan_clk``
-when ``test_mode`` is high) and feeds one tree, with clock gates on the
-arrays, the basis generator, the back-substitution and the capture writers.
-``ref_clk`` is made by a two-bit counter, clocked from a tap one buffer below
-the ``core_clk`` root, whose bits give divide-by-2 and divide-by-4. A
-glitch-free mux selects a leg. Its leg enables are registered on the falling
-edge of ``core_clk`` and change only while the counter is zero, when both legs
-are low, so no phase is ever shorter than one ``core_clk`` period. A test mux
-follows, and the ``ref_clk`` tree drives the reference registers at the bottom
-edge and the ``ref_clk_out`` port. Because the transmit datapath clocks its tap
-and select registers with ``ref_clk_out``, the tap keeps its phase to the
-block's ``ref_clk`` through every reset and mode change. ``orx_clk`` has its
-own small tree at the notch behind a test mux.
+``core_clk`` enters on the top edge above the centroid of its registers,
+which the floorplan script computes from the zone plan (x = 148 um), and
+passes a test mux beside the pin (``scan_clk`` when ``test_mode`` is high).
+``scan_clk`` enters beside it. ``ref_clk`` is made by a two-bit counter whose
+bits give divide-by-2 and divide-by-4. The counter is clocked from a tap
+beside the ``core_clk`` test mux, whose wire to the counter is repeated every
+60 um. A glitch-free mux selects a leg. Its leg enables are registered on the
+falling edge of ``core_clk`` and change only while the counter is zero, when
+both legs are low, so no phase is ever shorter than one ``core_clk`` period.
+A test mux follows, and the ``ref_clk`` tree drives the reference registers
+at the bottom edge and the ``ref_clk_out`` port. Because the transmit
+datapath clocks its tap and select registers with ``ref_clk_out``, the tap
+keeps its phase to the block's ``ref_clk`` through every reset and mode
+change. ``orx_clk`` has its own small tree at the notch behind a test mux.
 
-The two trees are not matched to each other. The paths between ``core_clk``
-and ``ref_clk`` are timed both ways with their real latencies and no
-exception, and hold is repaired on the crossing bits.
+Every register reaches its tree through a leaf driver placed among at most
+20 registers within 24 um (width plus height). Where the RTL gates the clock,
+the leaf is a copy of the unit's ICG cell with the same enable and test
+enable, and elsewhere it is a clock buffer, so gated and ungated registers
+sit at the same depth. A macro clock pin has a leaf of its own. Above the
+leaves, each tree is a trunk from its test mux to the middle of its leaves,
+then levels of SLVT buffers with at most eight loads each, every buffer at
+the middle of its loads. The scan stitch stage builds the leaves, and the
+clock tree stage builds the levels and the trunk.
 
-.. list-table:: Insertion budgets
+.. list-table:: Clock trees
    :header-rows: 1
 
-   * - Stage
-     - ``core_clk``
-     - ``ref_clk``
-   * - Test mux at the pin
-     - 25 ps
-     - 25 ps
-   * - Trunk to the divider tap
-     -
-     - 30 ps
-   * - Divider clock to output
-     -
-     - 60 ps
-   * - Mux gates and test mux
-     -
-     - 65 ps
-   * - Trunk and branches
-     - 200 ps
-     - 170 ps
-   * - Clock gate
-     - 45 ps
-     -
-   * - Leaf
-     - 70 ps
-     - 60 ps
-   * - Total, against the limit
-     - 340 of 350 ps
-     - 410 of 420 ps
+   * - Tree
+     - Registers
+     - Leaves
+     - Levels below the trunk
+   * - ``core_clk``
+     - 15,103
+     - 1,455
+     - 3
+   * - ``ref_clk``
+     - 104
+     - 11
+     - 1
+   * - ``orx_clk``
+     - 309
+     - 26
+     - 1
 
-Every clock-path cell is LVT, or SLVT where the budget needs it. Skew within
-each domain must be 80 ps or less.
+The trees are not matched to each other. The paths between ``core_clk`` and
+``ref_clk`` are timed both ways with their real latencies and no exception,
+and hold is repaired on the crossing bits. Insertion delay must be 350 ps or
+less for ``core_clk`` and ``orx_clk`` and 420 ps or less for ``ref_clk``, and
+skew within each domain 80 ps or less, in both modes at both corners.
+
+In shift every tree runs on ``scan_clk``, and ``ref_clk_out`` must not change
+before the mean ``scan_clk`` arrival at the registers. The clock tree stage
+measures that output hold at the slow, typical and fast corners in sessions
+of its own and puts LVT BUFx2 into the ``scan_clk`` leg of the ``ref_clk``
+test mux until every corner has 15 ps of slack.
+
+Scan capture (``test_mode`` high, ``scan_en`` low) is not a timed mode.
+Between the clock trees, ``scan_clk`` arrives at different times, and closing
+capture hold there would put hold buffers on functional paths that F1 and F2
+do not need. The implementation constraints therefore repair no hold into
+the D pins of chained flip-flops on ``scan_clk``, and test patterns must mask
+the capture of registers that a path from another clock tree reaches.
 
 Timing budgets
 --------------
@@ -327,8 +339,10 @@ receiver change rate. Captures wait until software writes OBS_OFFSET again.
 Scan
 ----
 
-Scan uses eight chains of SDFHx1 flip-flops, stitched by location after
-placement. The frozen RTL has 15,482 flip-flops, so each chain holds 1,935 or
+Scan uses eight chains of SDFHx1 flip-flops, stitched after placement. The
+die is cut into eight vertical strips of equal flip-flop count, and each
+chain runs through its strip leaf by leaf, so that most scan hops join two
+flip-flops under one clock leaf driver and need no hold buffer. The frozen RTL has 15,482 flip-flops, so each chain holds 1,935 or
 1,936 of them (chain file of ``make final`` at commit c4c651a), and a
 shift through the longest chain takes 1,936 ``scan_clk`` cycles. A lockup
 latch is placed where a chain passes from one clock tree to another. No chain

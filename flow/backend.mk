@@ -1,10 +1,10 @@
 # Back-end stages, included by the Makefile after its stage settings
 
-# Read from the clock tree on; it has no effect before the chains are stitched
-SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
+# Scan hops and scan capture, read from the clock tree on
+SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc constraints/vitreous_dpd_scan_capture.sdc
 
 .PHONY: scan_stitch clock_tree global_route detail_route eco_repair eco final views backend
-.PHONY: clock-report vt-share hop-exceptions report-layout
+.PHONY: clock-report vt-share hop-exceptions hold-buffers report-layout
 
 scan_stitch: detail_place
 	$(STAGE) scan_stitch build/scan_stitch/$(DESIGN).odb \
@@ -28,7 +28,7 @@ detail_route: global_route
 
 # Repair on extracted parasitics, then route the touched nets again in a
 # session of its own. Not yet ahead of final: no run has finished routing
-# (runs/eco_trial.rst, runs/scan_leg_pass.rst)
+# (runs/eco_route.rst)
 eco_repair: detail_route
 	$(STAGE) eco_repair build/eco_repair/$(DESIGN).odb \
 	    "flow/eco.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/detail_route/$(DESIGN).odb" \
@@ -59,6 +59,11 @@ vt-share:
 # F2 (stands in for the sign-off command's count), or of HOP_SDC=...
 hop-exceptions:
 	HOP_ODB=$(or $(ODB),build/final/$(DESIGN).odb) $(if $(HOP_SDC),HOP_SDC=$(HOP_SDC)) $(OPENROAD) scripts/check_hop_exceptions.tcl
+
+# Hold buffers by the pin that each chain of them ends on, of the global
+# route database or of ODB=...
+hold-buffers:
+	HOLD_ODB=$(or $(ODB),build/global_route/$(DESIGN).odb) $(OPENROAD) scripts/hold_buffers.tcl
 
 # Picture of the routed layout
 report-layout:

@@ -4,6 +4,52 @@ source [file dirname [info script]]/common.tcl
 set_thread_count 4
 set flow_corners {slow fast}
 
+# Add buffers to the scan_clk leg of a test mux, ahead of its A2 pin
+proc add_leg_buffers {tree count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set mux [$block findInst u_clock_reset.u_${tree}_test_mux.u_mux]
+    set scan_pin [$mux findITerm A2]
+    set net [$scan_pin getNet]
+    if {$net eq "NULL"} {
+        error "[$mux getName]/A2 is not connected"
+    }
+    set first 0
+    while {[$block findInst scan_leg_${tree}_$first] ne "NULL"} {
+        incr first
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    $scan_pin disconnect
+    for {set stage $first} {$stage < $first + $count} {incr stage} {
+        set buffer [odb::dbInst_create $block $master scan_leg_${tree}_$stage]
+        set output [odb::dbNet_create $block scan_leg_${tree}_${stage}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $mux_x $mux_y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $scan_pin connect $net
+    return [expr {$first + $count}]
+}
+
+# Measure the output hold of ref_clk_out in shift at one corner, in a
+# session of its own, as sign-off times it against the mean scan_clk arrival
+if {[info exists ::env(CLOCK_TREE_SHIFT)]} {
+    set flow_corners [list $::env(CLOCK_TREE_SHIFT)]
+    read_libraries
+    read_db $project/build/clock_tree/tree.odb
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set clock_tree_built 1
+    read_sdc $project/constraints/vitreous_dpd_shift.sdc
+    estimate_parasitics -placement
+    set path [find_timing_paths -to [get_ports ref_clk_out] -path_delay min]
+    puts "clock tree: shift hold at ref_clk_out [get_property $path slack] ps"
+    exit
+}
+
 # Repair the tree's timing, in the session that the build below starts
 if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     read_libraries
@@ -15,6 +61,7 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     set clock_tree_built 1
     read_constraints
     read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
+    read_sdc $project/constraints/vitreous_dpd_scan_capture.sdc
     estimate_parasitics -placement
     report_clock_latency
     puts "clock tree: before repair"
@@ -27,6 +74,15 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     set_placement_padding -global -left 0 -right 0
     detailed_placement
     estimate_parasitics -placement
+
+    # Lengthen the ref_clk scan leg by what the shift sessions asked for
+    set extra $::env(CLOCK_TREE_LEG_EXTRA)
+    if {$extra > 0} {
+        set leg_length [add_leg_buffers ref $extra]
+        detailed_placement
+        estimate_parasitics -placement
+        puts "clock tree: ref_clk scan leg lengthened by $extra to $leg_length buffers"
+    }
 
     # Repair setup, then hold with a margin, at both corners. Repair may size
     # a scan flop up to SDFHx2, x3 or x4 (same function and pins): the worst
@@ -62,23 +118,15 @@ set block [ord::get_db_block]
 set database [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the constraints without the F2 divided clock, which shares the mux
-# gate with the F1 one and stops the tree builder (CTS-0114)
+# Read the constraints, without the F2 divided clock, for the ref_clk source
 set ref_clock_f2_deferred 1
 read_constraints
 
-# Estimate clock wires on M5, whose resistance is well below the platform's
-# clock default
-set_wire_rc -clock -layer M5
-
 # Find each clock tree root by its test mux
-set tree_of_net [dict create]
 set root_of_tree [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {u_(\w+)_test_mux\.u_mux$} [$inst getName] -> tree]} {
-        set net [[$inst getFirstOutput] getNet]
-        dict set tree_of_net $net $tree
-        dict set root_of_tree $tree $net
+        dict set root_of_tree $tree [[$inst getFirstOutput] getNet]
     }
 }
 if {[dict size $root_of_tree] != 3} {
@@ -103,43 +151,6 @@ proc clock_input_net {inst} {
     }
     return [[lindex $inputs 0] getNet]
 }
-
-# Walk a net back through buffers and clock gates to a test mux
-proc clock_tree_of {net} {
-    global tree_of_net
-    for {set depth 0} {$depth < 16} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        if {[dict exists $tree_of_net $net]} {
-            return [dict get $tree_of_net $net]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set net [clock_input_net [$driver getInst]]
-    }
-    return ""
-}
-
-# Disconnect the macros' clock pins
-# The tree builder would give the macros a tree of their own, which clocked
-# them well ahead of the registers. They are hung on the register tree once
-# it is built.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [clock_tree_of $net] ne ""} {
-            lappend macro_clocks [list $iterm $net]
-            $iterm disconnect
-        }
-    }
-}
-puts "clock tree: [llength $macro_clocks] macro clock pins set aside"
 
 # Find the divider flops that generate ref_clk, behind the mux gate on which
 # the generated clock is defined. The gate's enable flops switch on the
@@ -186,7 +197,7 @@ foreach inst $generators {
     $clock_pin connect $tap_net
     puts "clock tree: [$inst getName] moved to the divider tap"
 }
-set tap [odb::dbInst_create $block [$database findMaster BUFx12_ASAP7_75t_L] clock_divider_tap_buffer]
+set tap [odb::dbInst_create $block [$database findMaster BUFx16f_ASAP7_75t_L] clock_divider_tap_buffer]
 [$tap findITerm Y] connect $tap_net
 
 # Put the ref_clk source path and the core_clk test mux on SLVT, since the
@@ -204,228 +215,188 @@ foreach inst [concat $tap $generators $leg_cells $ref_gate $ref_root_driver $cor
     puts "clock tree: [$inst getName] now $fast_name"
 }
 
-# Hold the test muxes where they are placed, beside their clock pins. The
-# tree builder otherwise moves them to the middle of their sinks, and the
-# port then drives a 100 um wire (156 ps at the slow corner).
-set test_muxes [lmap net [dict values $root_of_tree] {[$net getFirstOutput] getInst}]
-foreach inst $test_muxes {
-    $inst setPlacementStatus LOCKED
-}
+# Put the core_clk test mux beside its pin. The placer left it 50 um down
+# the trunk, where the port and the mux drove the long wire and took 90 ps
+# at the slow corner before the first buffer.
+set core_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+$core_root_driver setLocation [expr {([$core_pin xMin] + [$core_pin xMax]) / 2}] [expr {[$core_pin yMin] - 3 * $dbu}]
 
-# Build the trees from LVT buffers
-clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable \
-    -repair_clock_nets
-foreach inst $test_muxes {
-    $inst setPlacementStatus PLACED
-}
+# Put the ref_clk test mux beside the glitch-free mux gate that feeds it
+$ref_root_driver setLocation {*}[$ref_gate getLocation]
 
-# Walk a tree from its root net through its buffers to the nets that clock
-# registers, past neither clock gates nor the delay buffers in front of them
-proc leaf_nets {root} {
-    set leaves {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[regexp {^BUF} [$master getName]]} {
-                # Dummy loads from the tree builder drive nothing
-                set output [[$inst getFirstOutput] getNet]
-                if {$output ne "NULL"} {
-                    lappend queue $output
-                }
-            } elseif {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} {
-                set leaf 1
-            }
-        }
-        if {$leaf} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
+# Build each tree above its leaves
+# The scan stitch stage gave every register a leaf driver beside it. Above
+# the leaves, each tree is a trunk from its test mux to the middle of its
+# leaves, then levels of SLVT buffers, each at the middle of the at most
+# eight loads that it drives, found by halving the loads across their longer
+# side. Every leaf is then the same number of levels below its mux.
+set level_fanout 8
+set level_masters [list BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+set trunk_buffer [$database findMaster BUFx24_ASAP7_75t_SL]
 
-# Hang each macro on its own buffer beside the nearest leaf buffer of its
-# own tree, driven from the same net. A macro clock pin loads 25 fF, as much
-# as a whole cluster of flops, so it does not share a leaf.
-proc center {box} {
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set macro_pins [dict create]
-foreach pair $macro_clocks {
-    lassign $pair iterm root
-    dict lappend macro_pins [list [$iterm getInst] $root] $iterm
-}
-set macro_buffer_master [$database findMaster BUFx12_ASAP7_75t_L]
-set count 0
-dict for {key pins} $macro_pins {
-    lassign $key macro root
-    lassign [center [[lindex $pins 0] getBBox]] pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets $root] {
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [center [[$driver getInst] getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf found under [$root getName]"
-    }
-    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer_master clock_macro_buffer_$count]
-    set net [odb::dbNet_create $block clock_macro_$count]
+
+proc add_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Drive loads from a net through repeaters every 60 um, across and then
+# down from x y to the loads, the first beside x y
+proc add_repeaters {net loads x y name} {
+    set load_inst [[lindex $loads 0] getInst]
+    lassign [$load_inst getLocation] load_x load_y
+    set across [expr {$load_x - $x}]
+    set down [expr {$load_y - $y}]
+    set length [expr {abs($across) + abs($down)}]
+    set count [expr {max(1, int($length / (60.0 * $::dbu)))}]
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {$length * $index / $count}]
+        if {$along <= abs($across)} {
+            set repeater_x [expr {$x + ($across < 0 ? -$along : $along)}]
+            set repeater_y $y
+        } else {
+            set repeater_x $load_x
+            set repeater_y [expr {$y + ($down < 0 ? -1 : 1) * ($along - abs($across))}]
+        }
+        set repeater [add_buffer $master ${name}_$index $repeater_x $repeater_y]
+        [$repeater findITerm A] connect $net
+        set net [[$repeater findITerm Y] getNet]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
         $iterm connect $net
     }
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s on %s from %s, beside a leaf %.1f um away" [$macro getName] \
-        [$buffer getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
-    incr count
+    puts [format "clock tree: %d repeaters on the %.0f um wire to %s" $count [expr {double($length) / $::dbu}] [$load_inst getName]]
 }
 
-# Drive ref_clk_out from the ref_clk leaf nearest its port buffer. The tree
-# builder hung the port buffer on a branch of its own, two buffers below the
-# root, so the port left the tree about 40 ps ahead of the ref_clk registers
-# whose tap and select budgets count from it. The branch it leaves is
-# removed.
-set ref_port_net [[$block findBTerm ref_clk_out] getNet]
-set port_buffer [[$ref_port_net getFirstOutput] getInst]
-if {![regexp {^BUF} [[$port_buffer getMaster] getName]]} {
-    error "ref_clk_out is driven by [$port_buffer getName], not a buffer"
-}
-set port_input [$port_buffer findITerm A]
-set branch [$port_input getNet]
-lassign [center [$port_buffer getBBox]] port_x port_y
-set best ""
-foreach leaf [leaf_nets [dict get $root_of_tree ref]] {
-    lassign [center [[[$leaf getFirstOutput] getInst] getBBox]] x y
-    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-    }
-}
-if {$best eq ""} {
-    error "no ref_clk leaf found"
-}
-$port_input disconnect
-$port_input connect $best
-puts [format "clock tree: ref_clk_out buffer %s on leaf %s, %.1f um away" [$port_buffer getName] \
-    [$best getName] [expr {double($best_distance) / $dbu}]]
-# Remove the tree buffers that now drive nothing, up to the first shared net
-while {$branch ne [dict get $root_of_tree ref] && [llength [$branch getITerms]] == 1 && \
-           [llength [$branch getBTerms]] == 0} {
-    set driver [[$branch getFirstOutput] getInst]
-    if {![string match clkbuf_* [$driver getName]]} break
-    set upper [[$driver findITerm A] getNet]
-    puts "clock tree: removed [$driver getName], which drove only [$branch getName]"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $branch
-    set branch $upper
-}
-
-# Delay the scan_clk legs into the ref_clk and orx_clk test muxes. In shift
-# every tree runs on scan_clk, and the ref_clk and orx_clk trees, which are
-# shallow, reached their registers about 300 ps (slow corner) and 200 ps
-# (fast corner) before the mean of the core_clk registers. The crossings
-# between the trees then took thousands of hold buffers, and ref_clk_out
-# missed its output hold in shift. Thirteen LVT BUFx2 give about 290 ps slow
-# and 165 ps fast (Liberty, 10 ps input slew, 2 fF). The functional legs
-# are untouched.
-set scan_leg_stages 13
-set leg_master [$database findMaster BUFx2_ASAP7_75t_L]
-foreach tree {ref orx} {
-    set mux [$block findInst u_clock_reset.u_${tree}_test_mux.u_mux]
-    set scan_pin [$mux findITerm A2]
-    set net [$scan_pin getNet]
-    if {$net eq "NULL" || [clock_tree_of $net] ne ""} {
-        error "[$mux getName]/A2 is not on a scan_clk net"
-    }
-    lassign [$mux getLocation] mux_x mux_y
-    $scan_pin disconnect
-    for {set stage 0} {$stage < $scan_leg_stages} {incr stage} {
-        set buffer [odb::dbInst_create $block $leg_master scan_leg_${tree}_$stage]
-        set output [odb::dbNet_create $block scan_leg_${tree}_$stage]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $mux_x $mux_y
-        $buffer setPlacementStatus PLACED
-        set net $output
-    }
-    $scan_pin connect $net
-    puts "clock tree: scan_clk reaches [$mux getName] through $scan_leg_stages BUFx2_ASAP7_75t_L"
-}
-
-# Join the divider tap to the core_clk root, half way between the test mux
-# and the divider flops. Beside the test mux, the tap drove a 91 um wire that
-# the router laid on M3, and the divider flops saw 86 ps of clock slew at
-# the typical corner; half the wire has about a quarter of its delay.
-[$tap findITerm A] connect $core_root
-lassign [$core_root_driver getLocation] root_x root_y
-set divider_x 0
-set divider_y 0
-foreach inst $generators {
-    lassign [$inst getLocation] x y
-    set divider_x [expr {$divider_x + $x}]
-    set divider_y [expr {$divider_y + $y}]
-}
-set divider_x [expr {$divider_x / [llength $generators]}]
-set divider_y [expr {$divider_y / [llength $generators]}]
-set tap_x [expr {($root_x + $divider_x) / 2}]
-set tap_y [expr {($root_y + $divider_y) / 2}]
-$tap setLocation $tap_x $tap_y
-$tap setPlacementStatus PLACED
-puts [format "clock tree: core_clk root %s at %.1f %.1f um, divider tap at %.1f %.1f um" \
-    [$core_root_driver getName] [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] \
-    [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
-
-# Swap the tree buffers above the leaves to SLVT. The core_clk trunk runs
-# from a pin at the top-left corner to the middle of the die, and LVT leaves
-# it about 50 ps over its insertion budget. The leaves, which are most of
-# the buffers, stay LVT.
-set fast_buffer [$database findMaster BUFx12_ASAP7_75t_SL]
-set swapped 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
-    set net [[$inst getFirstOutput] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set sink [$iterm getInst]
-        set master [$sink getMaster]
-        if {[$master isBlock] || ([$master isSequential] && [$sink findITerm GCLK] eq "NULL")} {
-            set leaf 1
-            break
+foreach tree {core ref orx} {
+    set root [dict get $root_of_tree $tree]
+    set items {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [concat [list $iterm] [pin_location $iterm]]
         }
     }
-    if {!$leaf} {
-        $inst swapMaster $fast_buffer
-        incr swapped
+    set leaves [llength $items]
+
+    # Add levels until the trunk can drive what is left
+    set level 0
+    while {[llength $items] > $level_fanout} {
+        incr level
+        set master [$database findMaster [lindex $level_masters [expr {min($level, 3) - 1}]]]
+        set next {}
+        set index 0
+        foreach group [split_by_location $items $level_fanout] {
+            lassign [centroid $group] x y
+            set buffer [add_buffer $master clock_${tree}_level_${level}_$index $x $y]
+            set net [[$buffer findITerm Y] getNet]
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend next [concat [list [$buffer findITerm A]] [list $x $y]]
+            incr index
+        }
+        puts "clock tree: $tree level $level, [llength $next] buffers"
+        set items $next
     }
+
+    # Run the trunk from the test mux to the middle of the leaves
+    lassign [centroid $items] trunk_x trunk_y
+    set mux [[$root getFirstOutput] getInst]
+    lassign [$mux getLocation] mux_x mux_y
+    set trunk_end [add_buffer $trunk_buffer clock_${tree}_trunk_end $trunk_x $trunk_y]
+    foreach item $items {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect [[$trunk_end findITerm Y] getNet]
+    }
+    set trunk_start [add_buffer $trunk_buffer clock_${tree}_trunk_start $mux_x $mux_y]
+    [$trunk_start findITerm A] connect $root
+    [$trunk_end findITerm A] connect [[$trunk_start findITerm Y] getNet]
+    puts [format "clock tree: %s, %d leaves, %d levels below a trunk from %.1f %.1f to %.1f %.1f um" $tree $leaves \
+        $level [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}] \
+        [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]]
 }
-puts "clock tree: $swapped buffers above the leaves now BUFx12_ASAP7_75t_SL"
+
+# Delay the scan_clk leg into the ref_clk test mux. In shift every tree runs
+# on scan_clk, and ref_clk_out must not change before the mean scan_clk
+# arrival at the registers (output hold at the mean arrival), but the ref_clk
+# tree is shallower than the core_clk tree. Shift sessions at each corner
+# measure that hold without a leg, and the repair session puts in the LVT
+# BUFx2 that it needs. The orx_clk tree drives no port, and its hops to and
+# from the core_clk tree pass lockup latches, so its leg needs no delay. The
+# functional legs are untouched.
+
+# Repeat the scan_clk wires from the pin to the ref_clk and orx_clk test
+# muxes, which stand 100 to 200 um away
+set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x [expr {([$scan_pin xMin] + [$scan_pin xMax]) / 2}]
+set scan_y [expr {[$scan_pin yMin] - 3 * $dbu}]
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach tree {ref orx} {
+    set scan_input [[[[dict get $root_of_tree $tree] getFirstOutput] getInst] findITerm A2]
+    if {[$scan_input getNet] ne $scan_net} {
+        error "[[$scan_input getInst] getName]/A2 is not on scan_clk"
+    }
+    add_repeaters $scan_net [list $scan_input] $scan_x $scan_y scan_clock_${tree}
+}
+
+# Join the divider tap to the core_clk root beside the test mux, so that the
+# mux drives two buffers next to it and the tap buffer drives the wire to
+# the divider flops
+[$tap findITerm A] connect $core_root
+lassign [$core_root_driver getLocation] root_x root_y
+$tap setLocation $root_x $root_y
+$tap setPlacementStatus PLACED
+lassign [[lindex $generators 0] getLocation] divider_x divider_y
+
+# Repeat the tap wire, which unbuffered reached the divider flops with
+# 250 ps of slew at the slow corner
+add_repeaters [[$tap findITerm Y] getNet] [lmap inst $generators {$inst findITerm CLK}] $root_x $root_y clock_divider_repeater
+puts [format "clock tree: core_clk test mux and divider tap at %.1f %.1f um, divider flops at %.1f %.1f um" \
+    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] \
+    [expr {double($divider_x) / $dbu}] [expr {double($divider_y) / $dbu}]]
 
 # Save the tree and repair it in a fresh session. In this one, the timer
 # kept latencies of several nanoseconds on pins that the edits above had
 # reconnected, and repair chased paths that did not exist.
 file mkdir $project/build/clock_tree
 write_db $project/build/clock_tree/tree.odb
-exec env CLOCK_TREE_REPAIR=1 openroad -no_init -exit [file normalize [info script]] >@ stdout 2>@ stderr
+
+# Size the ref_clk scan leg from the shift sessions. Each BUFx2 adds about
+# 22 ps slow, 16 ps typical and 12.5 ps fast, and the leg aims at 15 ps of
+# output hold slack at every corner.
+set leg_buffer_delay {slow 22.0 typical 16.0 fast 12.5}
+set leg_target 15.0
+set commands {}
+foreach corner [dict keys $leg_buffer_delay] {
+    lappend commands "CLOCK_TREE_SHIFT=$corner openroad -no_init -exit [file normalize [info script]]\
+        > $project/build/clock_tree/shift_$corner.log 2>&1 &"
+}
+exec sh -c "[join $commands \n]\nwait"
+set extra 0
+foreach corner [dict keys $leg_buffer_delay] {
+    set log $project/build/clock_tree/shift_$corner.log
+    set text [read [set channel [open $log]]]
+    close $channel
+    if {![regexp {clock tree: shift hold at ref_clk_out (\S+) ps} $text -> slack] || ![string is double $slack]} {
+        error "no shift hold slack at ref_clk_out in $log"
+    }
+    set need [expr {int(ceil(($leg_target - $slack) / [dict get $leg_buffer_delay $corner]))}]
+    puts [format "clock tree: shift hold at ref_clk_out %.1f ps at the %s corner" $slack $corner]
+    set extra [expr {max($extra, $need)}]
+}
+exec env CLOCK_TREE_REPAIR=1 CLOCK_TREE_LEG_EXTRA=$extra openroad -no_init -exit [file normalize [info script]] >@ stdout 2>@ stderr

@@ -79,3 +79,31 @@ proc save_stage {stage} {
     write_db $project/build/$stage/$design.odb
     puts "wrote build/$stage/$design.odb"
 }
+
+# Split located items {payload x y} into groups of at most size items,
+# halving each group across its longer side
+proc split_by_location {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# Mean location of located items
+proc centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}

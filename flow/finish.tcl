@@ -19,9 +19,8 @@ check_placement -verbose
 global_connect
 
 # Verilog keeps nets and instances in one name space and the database does
-# not: the scan_clk leg buffers of the clock tree stage share their names
-# with the nets that they drive. Give each net that has an instance's name
-# the suffix _net, so that the netlist compiles.
+# not. Give each net that has an instance's name the suffix _net, so that
+# the netlist compiles.
 set instance_names [dict create]
 foreach inst [$block getInsts] {
     dict set instance_names [$inst getName] 1

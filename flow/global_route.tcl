@@ -7,6 +7,7 @@ open_stage clock_tree
 set clock_tree_built 1
 read_constraints
 read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
+read_sdc $project/constraints/vitreous_dpd_scan_capture.sdc
 set_wire_rc -clock -layer M5
 file mkdir $project/build/global_route
 
@@ -34,12 +35,13 @@ estimate_parasitics -global_routing
 report_progress "after routing"
 
 # Repair slew and capacitance with the routed wires, then setup and hold.
-# Scan flops may be sized up as in the clock-tree stage. Slew is repaired
-# with a 20% margin: repair without one left 89 pins up to 371 ps against
-# the 320 ps limit once the routed wires were extracted.
+# Scan flops may be sized up as in the clock-tree stage. Slew and
+# capacitance are repaired with a 20% margin: repair without one left 89
+# pins up to 371 ps against the 320 ps limit once the routed wires were
+# extracted.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1_* ICG* DFFHQx4*}
 set_placement_padding -global -left 0 -right 0
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $project/build/global_route/congestion_repair_design.rpt

@@ -59,6 +59,143 @@ proc clock_tree_of {net} {
     return $tree
 }
 
+proc place_near {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Clock leaves
+# Every register reaches its tree through a leaf driver beside it: a copy of
+# its clock gate, with the same enable and test enable, or a clock buffer
+# where it is ungated. The gates of the RTL each clocked a whole unit (up to
+# 5,368 flops over 130 um), and the tree builder then hung seven buffer
+# levels below each gate and balanced the ungated registers with strings of
+# delay buffers. With leaves of 20 flops at most, gated and ungated
+# registers sit at the same depth of one tree, which the clock tree stage
+# builds above the leaves. A macro clock pin loads about 25 fF and gets a
+# leaf of its own.
+set leaf_size 20
+set leaf_gate_master [$database findMaster ICGx4_ASAP7_75t_SL]
+set leaf_buffer_master [$database findMaster BUFx4_ASAP7_75t_SL]
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split the loads of a clock net into leaves, macro pins alone
+proc leaf_groups {iterms} {
+    set flops {}
+    set groups {}
+    foreach iterm $iterms {
+        set item [concat [list $iterm] [pin_location $iterm]]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend groups [list $item]
+        } else {
+            lappend flops $item
+        }
+    }
+    if {[llength $flops]} {
+        set groups [concat [split_wide [split_by_location $flops $::leaf_size]] $groups]
+    }
+    return $groups
+}
+
+# Halve any leaf wider than leaf_span um (width plus height), since the
+# registers of some gates are strewn over the die
+set leaf_span 24.0
+proc split_wide {groups} {
+    set result {}
+    foreach group $groups {
+        set xs [lmap item $group {lindex $item 1}]
+        set ys [lmap item $group {lindex $item 2}]
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                               [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+        if {$span > $::leaf_span && [llength $group] > 1} {
+            lappend result {*}[split_wide [split_by_location $group [expr {([llength $group] + 1) / 2}]]]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
+proc move_group {group net} {
+    foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+set leaf_gates 0
+set leaf_buffers 0
+dict for {root tree} $tree_of_net {
+    set gates {}
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            lappend gates $inst
+        } elseif {![string match u_clock_reset.u_divider.* [$inst getName]]} {
+            lappend sinks $iterm
+        }
+    }
+
+    # Copy each gate once for each leaf of its registers
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+                error "clock gate [[$iterm getInst] getName] is behind [$gate getName]"
+            }
+        }
+        set groups [leaf_groups $loads]
+        $gate swapMaster $leaf_gate_master
+        lassign [centroid [lindex $groups 0]] x y
+        place_near $gate $x $y
+        for {set index 1} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            set copy [odb::dbInst_create $block $leaf_gate_master [$gate getName]_leaf_$index]
+            set net [odb::dbNet_create $block [$gate getName]_leaf_${index}_clock]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            move_group $group $net
+            lassign [centroid $group] x y
+            place_near $copy $x $y
+        }
+        puts "scan: [$gate getName] split into [llength $groups] leaves for [llength $loads] loads"
+        incr leaf_gates [llength $groups]
+    }
+
+    # Buffer the ungated registers by leaf
+    set index 0
+    foreach group [leaf_groups $sinks] {
+        set buffer [odb::dbInst_create $block $leaf_buffer_master clock_leaf_${tree}_$index]
+        set net [odb::dbNet_create $block clock_leaf_${tree}_${index}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $net
+        move_group $group $net
+        lassign [centroid $group] x y
+        place_near $buffer $x $y
+        incr index
+    }
+    puts "scan: $tree tree, [llength $sinks] ungated loads on $index leaf buffers"
+    incr leaf_buffers $index
+}
+puts "scan: $leaf_gates leaf clock gates and $leaf_buffers leaf buffers"
+
 # Collect the scan flops with their tree and placement
 set flops {}
 set tree_count [dict create]
@@ -77,7 +214,8 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] is not clocked from a test mux"
     }
     set box [$inst getBBox]
-    lappend flops [list $inst $tree [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend flops [list $inst $tree [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                       [[$inst findITerm CLK] getNet]]
     dict incr tree_count $tree
 }
 puts "scan: [llength $flops] scan flops"
@@ -85,8 +223,23 @@ dict for {tree count} $tree_count {
     puts "scan:   $count on the $tree tree"
 }
 
+# Order the flops leaf by leaf, each flop carrying its leaf's centre, so
+# that most scan hops stay under one leaf driver and need no hold buffer
+set members [dict create]
+foreach flop $flops {
+    dict lappend members [lindex $flop 4] $flop
+}
+set flops {}
+dict for {leaf group} $members {
+    lassign [centroid [lmap flop $group {lrange $flop 1 3}]] leaf_x leaf_y
+    foreach flop [lsort -integer -index 3 $group] {
+        lappend flops [concat [lrange $flop 0 3] [list $leaf_x $leaf_y]]
+    }
+}
+puts "scan: [dict size $members] clock leaves hold scan flops"
+
 # Cut the die into one vertical strip per chain, with equal flop counts
-set flops [lsort -integer -index 2 $flops]
+set flops [lsort -integer -index 4 $flops]
 set total [llength $flops]
 set strips {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -95,22 +248,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend strips [lrange $flops $first $last]
 }
 
-# Order a strip as a snake of narrow columns, down the first and up the
-# next, so that each chain starts and ends near the top edge
+# Order a strip's leaves as a snake of narrow columns, down the first and
+# up the next, so that each chain starts and ends near the top edge
 proc snake_order {strip} {
-    set left [lindex $strip 0 2]
-    set right [lindex $strip end 2]
+    set left [lindex $strip 0 4]
+    set right [lindex $strip end 4]
     set columns [expr {2 * max(1, round(($right - $left) / (10.0 * $::dbu)))}]
     set width [expr {max(1.0, double($right - $left + 1) / $columns)}]
     set buckets [lrepeat $columns {}]
     foreach flop $strip {
-        set column [expr {min($columns - 1, int(([lindex $flop 2] - $left) / $width))}]
+        set column [expr {min($columns - 1, int(([lindex $flop 4] - $left) / $width))}]
         lset buckets $column [concat [lindex $buckets $column] [list $flop]]
     }
     set order {}
     for {set column 0} {$column < $columns} {incr column} {
         set direction [expr {$column % 2 ? "-increasing" : "-decreasing"}]
-        lappend order {*}[lsort -integer $direction -index 3 [lindex $buckets $column]]
+        # Sort by flop, then leaf x, then leaf y, since lsort keeps the order of equal keys
+        set by_flop [lsort -integer $direction -index 3 [lindex $buckets $column]]
+        lappend order {*}[lsort -integer $direction -index 5 [lsort -integer -index 4 $by_flop]]
     }
     return $order
 }
@@ -166,11 +321,6 @@ proc output_net {iterm name} {
         $iterm connect $net
     }
     return $net
-}
-
-proc place_near {inst x y} {
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
 }
 
 # Find the cells to add
@@ -304,6 +454,13 @@ if {[dict size $seen] != $total} {
     error "[expr {$total - [dict size $seen]}] scan flops were left out of the chains"
 }
 puts "scan: traced $total flops from scan_out back to scan_in"
+
+# Buffer the copied gates' enables
+# The clocks must be known, or repair would buffer the leaf nets as data.
+read_constraints
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1_* ICG* DFFHQx4*}
+estimate_parasitics -placement
+repair_design
 
 # Legalize the new cells
 global_connect

@@ -43,7 +43,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
                     if {$verdict eq "FAIL"} {
                         incr failed
                     }
-                } elseif {[string match "clock_report: * timing:*" $line]} {
+                } elseif {[string match "clock_report: * group *" $line] || [string match "clock_report: * timing:*" $line]} {
                     puts $line
                 }
             }
@@ -122,7 +122,7 @@ foreach pin $sinks {
     foreach clock [get_property $pin clocks] {
         set name [get_name $clock]
         if {[dict exists $insertion_limits $name]} {
-            dict lappend arrivals $name [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+            dict lappend arrivals $name [list [get_property $pin arrival_max_rise] [get_full_name $pin] $pin]
         }
     }
 }
@@ -141,6 +141,50 @@ dict for {domain limit} $insertion_limits {
     puts [format "clock_report: %s %s %s %d sinks, insertion %.1f ps (limit %d), skew %.1f ps (limit %d), earliest %s, latest %s: %s" \
         $mode $corner $domain [llength $sorted] $latest $limit $skew $skew_limit $earliest_pin $latest_pin $verdict]
 }
+# Walk a sink back to its test mux, counting the cells on the way and
+# naming the clock gate that it passes
+proc tree_path {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set group ungated
+    set levels 0
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    while {$net ne "NULL" && $levels < 32} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[regexp {u_\w+_test_mux\.u_mux$} [$inst getName]]} break
+        incr levels
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            regsub {_leaf_\d+$} [$inst getName] {} group
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[$inst findITerm A] ne "NULL"} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return [list $group $levels]
+}
+
+# Report insertion by gate group, with the levels below the test mux
+dict for {domain entries} $arrivals {
+    set groups [dict create]
+    foreach entry $entries {
+        lassign $entry arrival name pin
+        lassign [tree_path $pin] group levels
+        dict lappend groups $group [list $arrival $levels]
+    }
+    dict for {group list} $groups {
+        set times [lmap item $list {lindex $item 0}]
+        set depths [lmap item $list {lindex $item 1}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "clock_report: %s %s %s group %s, %d sinks, %d to %d cells below the mux, insertion %.1f / %.1f / %.1f ps (min / mean / max)" \
+            $mode $corner $domain $group [llength $times] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+            [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    }
+}
+
 foreach cell [dict values $generators] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin is_clock]} {
