@@ -1,6 +1,4 @@
-# ECO on the routed database, first part: slew, setup and hold repair on
-# extracted parasitics, legalization of the changed cells and the global
-# route of the nets that they touch. flow/eco_route.tcl routes them.
+# ECO repair on the routed database
 
 source [file dirname [info script]]/common.tcl
 set_thread_count 8
@@ -17,6 +15,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set clock_tree_built 1
 read_constraints
 read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
+read_sdc $project/constraints/vitreous_dpd_scan_capture.sdc
 
 # Extract the routed wires with the platform's OpenRCX model and give the
 # same parasitics to both corners
@@ -39,13 +38,42 @@ proc report_progress {label} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
+# Set the router's own wires aside and extract copies of them. OpenRCX
+# orders every wire that it reads, and an ordered wire has lost the
+# router's patches and line-end extensions, so the detailed router would
+# read it back with violations everywhere (34,740 in one 20 um window).
+set router_wires [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $wire detach
+    [odb::dbWire_create $net] append $wire
+    dict set router_wires [$net getName] $wire
+}
+
 extract_wires before
 report_progress "before repair (extracted)"
 
-# Note each instance's master and place before the repair
+# Open the incremental global route before any edit, so that it sees the
+# nets of the scan leg and the swapped flops as well as those of repair
+global_route -start_incremental
+
+# Note each instance's footprint and place before the repair. The three
+# threshold flavors of a cell have the same pins and obstructions on every
+# routing and cut layer, so a change of flavor alone keeps the cell's wires.
+proc footprint {inst} {
+    regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [footprint $inst] [$inst getLocation]]
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
 # Lengthen the scan_clk leg into the ref_clk test mux by five more LVT
@@ -108,7 +136,6 @@ report_progress "after the leg and the flops (extracted wires, new nets unextrac
 # The same cells as at global route are allowed.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1_* ICG* DFFHQx4*}
 set_placement_padding -global -left 0 -right 0
-global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 10 -verbose
@@ -119,7 +146,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && \
-            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            [lindex [dict get $before $name] 0] eq [footprint $inst]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -128,7 +155,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "eco: [llength $changed] new or resized instances"
+puts "eco: [llength $changed] new or resized instances, changes of flavor alone not counted"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -140,7 +167,7 @@ set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq \
-            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            [list [footprint $inst] [$inst getLocation]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -150,12 +177,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets whose pins were all on unchanged instances but which repair split
-# or joined also lose their wires
+# Nets whose pins were all on unchanged instances but which repair split,
+# joined or cloned also lose their wires
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set touched [$net getName] $net
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && ([$net getWire] eq "NULL" || ![dict exists $pin_counts $name] || \
+            [dict get $pin_counts $name] != $pins)} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {
@@ -167,9 +199,27 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
+# Give every untouched net the router's wire back. The incremental global
+# route removes the wires of each net that it routes again, which includes
+# the nets of cells that changed flavor only.
+set restored 0
+dict for {name wire} $router_wires {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $wire attach $net
+        $net setWireOrdered 0
+        incr restored
+    } else {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: router wires restored on $restored nets"
+
 report_design_area
 
-# The router runs in a session of its own (flow/eco_route.tcl): in this one,
-# beside the timer and the extracted wires, it reached 49 GB in its first
-# iteration and the kernel ended it
+# Route in a session of its own (flow/eco_route.tcl), without the timer and
+# the extracted wires of this one
 save_stage ${eco_stage}_repair

@@ -1,0 +1,165 @@
+ECO routing of the touched nets only
+====================================
+
+The ECO of the scan-leg pass runs in two sessions. ``make eco_repair``
+(``flow/eco.tcl``) repairs the detailed-route database on its own
+extraction, legalizes the changed cells and removes the wires of every net
+that it touched. ``make eco`` (``flow/eco_route.tcl``) then has to route
+those nets and leave the other 150,000 as they are. Its first run on the
+database of ``make eco_repair`` at commit eadcbfd read 1,338,940 guides,
+reached 1,643,781 violations and 47.3 GB at 30% of its first iteration and
+was stopped (``runs/scan_leg_pass.rst``). The probes below ran on copies of
+that database and of the detailed-route database of ``make final`` at
+commit c4c651a, 8 threads unless noted, beside other jobs of the project.
+
+How the router chooses its nets
+-------------------------------
+
+The router builds its own design from the database at its first call, so a
+fresh session and the session that ran ``global_route -end_incremental``
+behave alike. A net whose wire is ROUTED or FIXED is marked as having
+initial routing, and once any net is so marked, the first three iterations
+run in the incremental rip-up mode, in which a worker takes only nets
+without initial routing from its guides and pins and leaves the others as
+obstacles. No option of ``detailed_route`` and no net flag chooses the nets
+otherwise. The guides are read for every net that has them, though, and
+track assignment lays a wire along each guide, which the router then adds
+to the net on top of any wire that it already has.
+
+Causes
+------
+
+Three things stood in the way.
+
+The saved wires were no longer the router's. OpenRCX orders the wire of
+every net that it extracts, and ``flow/eco.tcl`` extracted the routed
+database and then saved it. An ordered wire has lost the router's patches
+and line-end extensions: every one of the 151,593 routed nets of the
+``eco_repair`` database was ordered (none in the detailed-route database),
+and ``drt::check_drc_cmd`` on one 20 um window found these violations:
+
+.. code-block:: text
+
+   detailed route database      9  (Lef58EolKeepOut 4, Metal Spacing 3, ...)
+   eco_repair database      34740  (Short 10000, Rect Only 10000, Min Area 8666, ...)
+
+(10,000 is the checker's limit for one type.) Every net of that database
+also kept the global route's guides, so track assignment laid 637,965
+vertical and 430,909 horizontal wires over routed nets. The guides alone
+can be removed. With only the 3,617 open nets' guides left it laid 20,074
+and 14,127.
+
+The first iteration needs memory for the whole block, however few nets
+it routes. Each worker keeps the shapes that it checked until its quarter
+of the block is done, and with the router's windows of 7 gcells (4 um)
+and a 2 um margin the kept areas add up to about the whole block. With the
+guides fixed, the first iteration grew past 16 GB before 10% on a copy of
+the detailed-route database with only 20 nets to route, and to 20 GB on
+the ``eco_repair`` database, where it was stopped.
+
+Fix
+---
+
+``flow/eco.tcl`` now detaches the router's wire of every net before it
+extracts, gives OpenRCX a copy, and attaches the router's wire again, with
+the ordered flag cleared, to every net that keeps its wires. It also opens
+the incremental global route before the scan-leg and flop edits, and it
+treats a change of threshold flavor alone as no change. The three flavors
+of each of the 424 cell pairs in the database have the same pins and
+obstructions on every routing and cut layer, so such a cell keeps its
+wires and is not legalized.
+
+The incremental global route removes the wires of each net that it routes
+again, and it routes the nets of every resized cell, so the stage restores
+the router's wire on every net outside its own list of touched nets after
+``global_route -end_incremental``. That list now also holds each net whose
+pin count changed, such as the output net of a cloned gate, whose old wire
+would otherwise still reach the loads that moved to the clone.
+
+``flow/eco_route.tcl`` removes the guides of every net that has wires, and
+makes each routed net that lies more than 5 um from every guide of an open
+net special until routing ends, since the router reads neither wires nor
+guides of a special net. It then routes in steps
+(``detailed_route -single_step_dr``, ``drt::detailed_route_step_drt``): one
+incremental first iteration in windows of 28 gcells, then the router's own
+search-and-repair schedule until the violations are gone or an iteration
+removes none. A further iteration at that point is a pass over stubborn
+tiles, which covered the whole block in a probe and was stopped at 20 GB.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (database)
+     - Nets routed
+     - Time
+     - Peak memory
+     - Violations after each iteration
+   * - Full detailed route (c4c651a)
+     - 155,116
+     - 6,458 s, 12 threads
+     - 42.6 GB
+     - 41246 6502 5065 223 6 2 2 0
+   * - ``make eco``, fresh session (eadcbfd)
+     - whole block
+     - stopped after 20 min
+     - 47.3 GB at 30% of iteration 0
+     - 1,643,781 at 30%
+   * - Guides of routed nets removed, router's schedule (eadcbfd)
+     - 3,617 open
+     - stopped in iteration 0
+     - 20.5 GB before 10%
+     - none reported
+   * - Same, 20 nets opened on the detailed-route database (c4c651a)
+     - 20
+     - stopped in iteration 0
+     - 16.4 GB before 10%
+     - none reported
+   * - Stepped, windows of 28, 14,545 nets set aside (eadcbfd)
+     - 3,617 open
+     - ended by the kernel
+     - 20.5 GB at 30% of iteration 0
+     - 1,076,235 at 30% (ordered wires)
+   * - ``flow/eco_route.tcl``, 20 nets opened, 125,954 set aside (c4c651a)
+     - 20
+     - pin access 1,129 s, iteration 0 545 s
+     - 16.7 GB in iteration 0
+     - 38 29 29, then stopped at 20 GB in the stubborn-tile pass
+
+The repair stage ran once in an intermediate form, with the wires set
+aside, the incremental global route opened first and flavor changes kept,
+but with the router's wires restored only on nets that still had one
+(``ECO_STAGE=eco_probe3``, on the c4c651a detailed-route database, 2,810 s
+beside other jobs, peak 7.8 GB). Repair gave the figures of eadcbfd again,
+and the stage touched far fewer nets:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 1262 instances: 106 up, 0 up match, 0 down, 1156 VT
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+   eco: 232 new or resized instances, changes of flavor alone not counted
+   eco: 574 nets to route again
+   eco: router wires restored on 151593 nets
+
+Its database still had 3,617 nets without wires, because the global route
+had removed those of the resized cells' nets. The restore after it, which
+led to the form committed here, was checked only on the detailed-route
+database (155,115 wires restored, none ordered, the wire of ``_055931_``
+unchanged at 144 entries).
+
+What was not checked
+--------------------
+
+- The committed ``flow/eco.tcl`` has not run end to end, nor has ``make
+  eco``, so no ECO database has been routed, extracted or timed. The nets
+  of the 574 that it should route, its violations and its slack are not
+  known.
+- The pin-count rule for cloned and split nets ran on no repair.
+- The ECO stages now read ``constraints/vitreous_dpd_scan_capture.sdc``
+  after the scan-hop file, as the other stages do; no ECO run has read it.
+- The 29 metal-spacing violations left on M1 to M3 in the 20-net probe
+  were not traced to their nets.
+- No antenna check, and no check that the nets set aside kept their wires
+  byte for byte, was run.
