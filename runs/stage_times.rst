@@ -1,0 +1,325 @@
+Stage times of make signoff
+===========================
+
+``make signoff`` builds every stage from synthesis to the final database and
+then runs ``scripts/signoff.sh``, which starts the sign-off command and the
+three netlist simulations side by side and runs the database checks one at a
+time beside them. No ``make signoff`` has yet run from a clean checkout.
+The figures below are therefore taken from the logs of the runs that built
+the final database of ``make final`` at commit c4c651a and checked it, which
+is the last full pass. Stages that were up to date in that pass are taken
+from the run that last built them.
+
+Paths are relative to ``/var/cache/vitreous_dpd``, which holds ``build/``
+and the make output of the pass. A threads figure is the count in the last
+``ORD-0030`` line of the stage's log. Peak memory is given only where a log states it.
+OpenROAD prints it only for the router, so the other stages are marked as
+not recorded.
+
+Implementation stages
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Threads
+     - Peak memory
+     - Run and log
+   * - Synthesis
+     - 242 s
+     - 1 (Yosys, 109% CPU)
+     - 1.69 GB
+     - Frozen RTL (396b706), ``build/flow/report_place.out`` (stage time) and
+       ``build/synth/synth.log`` (``Peak memory: 1693900KB``)
+   * - Floorplan
+     - 38 s
+     - 8
+     - not recorded
+     - Same make output
+   * - Power grid
+     - 142 s
+     - 8
+     - not recorded
+     - Same make output
+   * - Scan swap
+     - 13 s
+     - 8
+     - not recorded
+     - Same make output, ``build/scan/scan.log``
+   * - Global placement
+     - 113 s
+     - 8
+     - not recorded
+     - Same make output, ``build/global_place/global_place.log``
+   * - Placement repair
+     - 626 s
+     - 8
+     - not recorded
+     - Same make output, ``build/repair/repair.log``
+   * - Detailed placement
+     - 23 s
+     - 8
+     - not recorded
+     - Same make output, ``build/detail_place/detail_place.log``
+   * - Scan stitch
+     - 16 s
+     - 4
+     - not recorded
+     - ``build/flow/make_drt2.out``. The later run that wrote the stitch in
+       use (2026-12-25 08:15) left no stage time.
+   * - Clock tree, build
+     - not recorded
+     - 4
+     - not recorded
+     - Scan-leg trial (commit 421b147). In the fourth clock-tree run
+       (f51f960) the file times in ``old_f51f960/clock_tree/`` give 298 s
+       from the stage's start to ``tree.odb``.
+   * - Clock tree, repair
+     - not recorded
+     - 4
+     - not recorded
+     - Same trial. The fourth run took 4,708 s from ``tree.odb`` to the
+       stage's database.
+   * - Clock tree, whole stage
+     - 4,038 s
+     - 4
+     - not recorded
+     - Scan-leg trial, ``pass4/trial.log``, run beside a whole sign-off run
+   * - Global route
+     - 4,595 s
+     - 4
+     - 3.2 GB in pin access, the rest not recorded
+     - Same trial log, ``build/global_route/global_route.log``
+   * - Detailed route
+     - 6,458 s
+     - 12
+     - 42.6 GB
+     - ``make final`` at c4c651a, ``make_final.log`` and
+       ``build/detail_route/detail_route.log``
+   * - Final
+     - 70 s
+     - 4
+     - not recorded
+     - Same make output, ``build/final/final.log``
+   * - **Stages in all**
+     - **16,374 s (4 h 33 min)**
+     -
+     -
+     -
+
+Sign-off step
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Wall time
+     - Threads
+     - Peak memory
+     - Run and log
+   * - Sign-off command, every check
+     - 5,078 s
+     - ``-j 10`` (the script passes 8)
+     - not recorded
+     - Whole run on the c4c651a final database, ``pass5/signoff_start``,
+       ``signoff_end`` and ``signoff.log``
+   * - Mode-switch netlist simulation (Icarus)
+     - 9,340 s, and 30 s for the RTL part
+     - 1
+     - not recorded (``vvp`` held 925 MB in a second run)
+     - ``grt5_sims/mode_switch.log``, run beside detailed route on the
+       netlist that the final stage wrote again byte for byte
+   * - Scan shift simulation (Icarus)
+     - 1,523 s
+     - 1
+     - 2.37 GB
+     - ``grt5_sims/scan_shift.log`` (time). The peak is from a second run on
+       the final netlist (1,736 s), ``/usr/bin/time -v``
+   * - Reset simulation (Icarus)
+     - 75 s for the netlist part
+     - 1
+     - 2.37 GB
+     - ``grt5_sims/reset_xcheck.log`` (time), peak from a second run (80 s)
+   * - Clock report
+     - 270 s
+     - 8
+     - not recorded
+     - ``pass5/``, from the start of the own checks to the end of
+       ``clock_report.log``
+   * - SLVT share
+     - 14 s
+     - not stated
+     - not recorded
+     - ``pass5/vt_share.log``, file times
+   * - Floorplan check
+     - 74 s
+     - 8
+     - not recorded
+     - ``pass5/floorplan.log``, file times
+   * - Hop exceptions
+     - 75 s
+     - 8
+     - not recorded
+     - ``build/check_hop_exceptions/``, file times (2026-12-26 06:06:24 to
+       06:07:39)
+
+The sign-off command's own check times end with routing at 5,055 s, after
+clocks, sdc, constrained and exceptions at about 4,277 s and ir at 3,941 s
+(``build/signoff/pass5/report.json``).
+
+Critical path
+-------------
+
+In ``scripts/signoff.sh`` the sign-off command and the three simulations run
+side by side, and the four database checks (433 s in all) run one after
+another beside them. The sign-off step therefore lasts as long as its
+longest item, the mode-switch simulation with its RTL part (about 9,370 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - With Icarus
+     - With Verilator
+   * - Stages
+     - 16,374 s
+     - 16,374 s
+   * - Sign-off step
+     - 9,370 s (mode-switch simulation)
+     - 5,078 s (sign-off command)
+   * - Whole pass
+     - 25,744 s (7 h 9 min)
+     - 21,452 s (5 h 58 min)
+   * - Against 6.5 h (23,400 s)
+     - 2,344 s over
+     - 1,948 s under
+
+With Verilator the mode-switch script takes 626 s (section Netlist
+simulations), so the sign-off command becomes the longest item of the step.
+Detailed route and the sign-off command then make up 11,536 s of the
+21,452 s.
+
+Note that these runs shared the machine. The clock-tree and global-route
+stages ran beside a whole sign-off run (``-j 10``), and detailed route ran
+beside the three netlist simulations. A pass with the machine to itself can
+be shorter.
+
+Largest items
+-------------
+
+Detailed route (6,458 s) is the largest stage. Pin access takes 8 min,
+and the router needs eight iterations over 748,478 um of wire. The first two
+take 32 min each and leave 41,246 and 6,502 violations, on a core L that
+is 58% filled and with the 14,867 hold buffers of the clock-tree and
+global-route stages among its nets. At 12 threads it peaks at 42.6 GB of the machine's 47, so it can
+take no more threads and nothing of size can run beside it.
+
+The Icarus mode-switch simulation (9,340 s) evaluates every one of about
+155,000 zero-delay cells event by event on one thread for 41,109 core
+cycles, with the kit's flop and latch tables and a time precision of 1 fs.
+
+Global route (4,595 s) spends 26 min in pin access on four threads and 32 s
+in routing. The rest, about 50 min, goes to repair on the routed estimates,
+which inserts 1,204 hold buffers, and to reading and writing the database.
+
+The clock-tree stage (4,038 s) is mostly repair. In the fourth run the tree
+was built in 5 min and repair took 78 min, of which hold repair inserted
+14,600 buffers. With the delayed scan_clk legs it inserts 13,663.
+
+The sign-off command (5,078 s) runs every check in f1, f2 and shift at three
+corners with extraction. Its routing check ends last, at 5,055 s.
+
+Netlist simulations
+-------------------
+
+The mode-switch and scan shift scripts build their netlist benches with
+Verilator 5.046 since commit 8b7e0d4, and with Icarus when Verilator cannot
+build. The Verilator figures are from the scripts at that commit on the
+c4c651a final netlist with two build jobs each, as ``scripts/signoff.sh``
+calls them, run side by side and measured with ``/usr/bin/time -v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Icarus
+     - Verilator
+   * - Mode switch, whole script
+     - 9,370 s (RTL 30 s, netlist 9,340 s), peak not recorded
+     - 626 s (RTL 38 s in Icarus, build 570 s, simulation 12 s), peak 2.72 GB
+   * - Mode switch, result
+     - 22 of 22
+     - 22 of 22, bench log equal line for line
+   * - Scan shift, whole script
+     - 1,523 s (1,736 s in a second run), peak 2.37 GB
+     - 314 s (build 310 s, simulation 0.5 s), peak 2.68 GB
+   * - Scan shift, result
+     - 8 of 8
+     - 8 of 8, bench lines equal
+
+The Icarus figures are from ``grt5_sims/`` and the second run from
+``sim_verilator/icarus_rerun/``. The Verilator logs are in
+``sim_verilator/commit_8b7e0d4/``:
+
+.. code-block:: text
+
+   - Verilator: Walltime 570.379 s (elab=13.052, cvt=165.781, bld=378.123); cpu 195.313 s on 2 threads; allocated 2735.250 MB
+   PASS netlist: ref_clk at the mux output: 36498 phases, shortest high 1017.250 ps, shortest low 1017.250 ps, 0 under 1017 ps, 0 unknown
+   PASS netlist: final capture after the switches matches the reference model
+   - Verilator: $finish at 42us; walltime 11.816 s; speed 4.142 us/s
+   mode_switch: netlist took 588 s
+   22 passed, 0 failed
+
+The first Verilator build used the kit's own sequential models, whose tables
+Verilator evaluates like logic. Every chain then failed
+(``sim_verilator/kit_tables/``):
+
+.. code-block:: text
+
+   FAIL chain 0 (scan_in[0] to scan_out[0]): 459 of 1951 bits wrong, first at pattern bit 59, it shifts as 1017 flops with an odd number of inversions
+   scan_shift: 0 passed, 8 failed
+
+A flop could take its predecessor's new bit on the same edge. The scripts
+therefore use flops with nonblocking assignments, and latches and ICG cells
+that follow their input while transparent, all with zero delay
+(``sim/make_sim_models.py``). With them the C++ shrank from 62.8 MB to
+16.9 MB for the scan bench, and the chains shift as in Icarus. Compiled at
+``-O1`` the scan bench builds in 321 s, against 697 s at the default ``-Os``
+(``sim_verilator/os_build/``), and the simulation stays under a second. The
+mode-switch bench needs 67.8 MB of C++, since in the scan bench
+``test_mode`` and ``scan_en`` are constant and most of the logic folds
+away. With one build job it took 946 s (``sim_verilator/one_build_job/``).
+
+The Verilator path was seen to fail on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - Netlist of ``break_scan_chain.py`` (a flop of chain 2 bypassed) and
+       chain 5 listed one flop too long (``sim_verilator/broken_chain/``)
+     - Exactly chains 2 and 5 fail, as 1,934 flops with an even number of
+       inversions and as 1,935 flops. 6 passed, 2 failed, exit 1.
+   * - ``--planted`` (``sim_verilator/planted/``)
+     - Both planted chains caught, 10 passed, 0 failed.
+   * - Netlist with ``B2`` of ``u_clock_reset.u_mux.u_gate`` on ``core_clk``
+       (``sim_verilator/broken_mux/``)
+     - 41,855 phases of 508.625 ps under 1017 ps at each probe and 21 bench
+       errors. 19 passed, 3 failed, exit 1.
+
+Two differences from Icarus remain. Verilator has two states and starts
+every register at 0, so the unknown counts of the mode-switch check are 0
+by construction, and unknown outputs stay the check of the four-state reset
+simulation, which runs in Icarus only. Icarus can show a zero-width pulse
+between delta cycles at the mux output, which Verilator settles first.
+Neither sees glitches from cell delays, and on this netlist neither shows
+a short phase.
+
+Not run: a whole ``make signoff`` with the Verilator scripts, the reset
+simulation in Verilator, and Verilator runs with random initial values.
+The Icarus fallback was run only on a hand-written netlist of two chains,
+with the Verilator build stopped by ``SIM_BUILD_TIMEOUT``.
