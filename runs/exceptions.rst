@@ -261,6 +261,10 @@ Not checked
 - Only the exceptions check ran, not the whole timing group.
 - The project check and the probe sessions ran at the fast corner without
   parasitics. The sign-off runs timed all corners with extracted parasitics.
-- The hop file was not read on a clock-tree database before the tree was
-  built. The clock-tree stage that was running when the file landed had
-  read the committed file at 10:23.
+- The hop file was not read on a database before its clock tree was built.
+  The clock-tree stage that was running when the file landed had read the
+  committed file at 10:23. The same stage, run again from 11:41 with the
+  new tree structure, read the narrowed file, and a session on its database
+  (``build/clock_tree`` of 12:24, implementation constraints) found the tree
+  of all eight latches, no hold check from a functional clock left on their
+  SI pins and every hop bounded.
