@@ -127,6 +127,19 @@ Results
      - pin access 1,129 s, iteration 0 545 s
      - 16.7 GB in iteration 0
      - 38 29 29, then stopped at 20 GB in the stubborn-tile pass
+   * - ``flow/eco_route.tcl`` at 11981e0, the 3,523 nets that eadcbfd left
+       open opened on the detailed-route database, 15,410 set aside (c4c651a)
+     - 3,523
+     - pin access 803 s, iteration 0 1,108 s
+     - 20.6 GB in iteration 0
+     - 1604 after iteration 0 (Short 560, Metal Spacing 313, Recheck 267),
+       then stopped in iteration 1 at the end of the session's time
+
+The last run is the size of the real repair set, with the global route's
+guides of those nets rather than the ECO's. Its first iteration ended
+like an ordinary first iteration of this block (41,246 for the whole
+route), with every net that had wires left as an obstacle. Whether the search-and-repair
+iterations clear the 1,604 violations was not seen.
 
 The repair stage ran once in an intermediate form, with the wires set
 aside, the incremental global route opened first and flavor changes kept,
