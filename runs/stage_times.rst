@@ -129,9 +129,10 @@ Sign-off step
    * - Mode-switch netlist simulation (Icarus)
      - 9,340 s, and 30 s for the RTL part
      - 1
-     - not recorded (``vvp`` held 925 MB in a second run)
-     - ``grt5_sims/mode_switch.log``, run beside detailed route on the
-       netlist that the final stage wrote again byte for byte
+     - 2.37 GB
+     - ``grt5_sims/mode_switch.log`` (time), run beside detailed route on
+       the netlist that the final stage wrote again byte for byte. The peak
+       is from a second run (11,750 s for the netlist on a busier machine)
    * - Scan shift simulation (Icarus)
      - 1,523 s
      - 1
@@ -248,11 +249,11 @@ calls them, run side by side and measured with ``/usr/bin/time -v``.
      - Icarus
      - Verilator
    * - Mode switch, whole script
-     - 9,370 s (RTL 30 s, netlist 9,340 s), peak not recorded
+     - 9,370 s (RTL 30 s, netlist 9,340 s), peak 2.37 GB
      - 626 s (RTL 38 s in Icarus, build 570 s, simulation 12 s), peak 2.72 GB
    * - Mode switch, result
      - 22 of 22
-     - 22 of 22, bench log equal line for line
+     - 22 of 22, bench log equal line for line to both Icarus runs
    * - Scan shift, whole script
      - 1,523 s (1,736 s in a second run), peak 2.37 GB
      - 314 s (build 310 s, simulation 0.5 s), peak 2.68 GB
