@@ -36,3 +36,7 @@ whole sign-off run on the c4c651a final database (f1 and f2 without the scan-hop
 ECO on the c4c651a detailed route beside the sign-off run (router ended by the kernel),repair (route not finished),impl both corners extracted,-9.7,-107.2,10.0,,not routed,,,scan_leg_pass.rst
 ECO on the c4c651a detailed route with the machine to itself (router ended by the kernel at 49 GB),repair (route not finished),impl both corners extracted,-9.7,-107.2,10.0,,not routed,,,scan_leg_pass.rst
 ECO routing part in a session of its own on the eco_repair database (stopped: whole block rerouted),detailed route (stopped at 30% of the first iteration),none,,,,,1643781 at 30%,,,scan_leg_pass.rst
+"scan-hop exceptions check on the c4c651a final database, committed file (ce98db5)",final (GDS),f1 f2 shift at SS TT FF extracted,,,,,,,,exceptions.rst
+"scan-hop exceptions check on the c4c651a final database, one command pair per lockup latch (794fd1c)",final (GDS),f1 f2 shift at SS TT FF extracted,,,,,,,,exceptions.rst
+"ECO routing probe: 3,523 nets reopened on the c4c651a detail route (11981e0, stopped in iteration 1)",detailed route (stopped),none,,,,,1604 after iteration 0,,,eco_route.rst
+clock trees built from their sinks (40551fb),clock tree,impl both corners placement parasitics,-17.9,-668.2,14.3,not routed,not routed,24914,,clock_tree_leaves.rst

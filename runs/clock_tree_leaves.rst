@@ -1,0 +1,157 @@
+Clock trees built from their sinks
+==================================
+
+This pass ran ``make clock_tree`` from the floorplan at commit 40551fb on
+2026-12-26 (floorplan, placement, scan stitch and clock tree redone, since
+the top pins moved). The figures before come from the final database of
+``make final`` at c4c651a (``runs/scan_leg_pass.rst``).
+
+Cause
+-----
+
+``scripts/clock_report.tcl`` on the c4c651a final database (extracted, f1,
+slow corner), with the gate-group lines that it now prints:
+
+.. code-block:: text
+
+   core_clk 15103 sinks, insertion 466.1 ps (limit 350), skew 80.0 ps (limit 80): FAIL
+   core_clk group u_array_0.u_clock_gate.u_icg, 5371 sinks, 10 to 10 cells below the mux, insertion 393.8 / 404.2 / 431.0 ps
+   core_clk group u_array_1.u_clock_gate.u_icg, 5372 sinks, 10 to 10 cells below the mux, insertion 404.9 / 425.2 / 466.1 ps
+   core_clk group ungated, 840 sinks, 11 to 11 cells below the mux, insertion 386.1 / 409.9 / 438.5 ps
+   core_clk group u_ref_capture.u_writer_gate.u_icg, 160 sinks, 12 to 12 cells below the mux, insertion 416.9 / 421.6 / 427.9 ps
+
+Each unit of the RTL had one ICG cell, so one gate clocked up to 5,372 flops
+over 130 um. The tree builder hung seven buffer levels below each array gate
+and put strings of delay buffers ahead of the ungated registers to match
+them, and the core_clk pin stood near x = 37 um, 120 um from the middle of
+the registers. The chains were stitched by location only, so most scan hops
+joined flops on different branches: 8,718 of the 13,663 hold buffers of that
+clock-tree stage ended on an SI pin.
+
+Fix
+---
+
+- The floorplan puts core_clk and scan_clk on the top edge above the
+  centroid of the core_clk flops, taken from the zone plan (x = 148.3 um).
+- The scan stitch gives every register a leaf driver beside it, a copy of its
+  unit's ICG cell (same enable and test enable, ICGx4 SLVT) or a BUFx4 SLVT
+  where it is ungated, with at most 20 flops within 24 um. Each chain runs
+  through its strip leaf by leaf.
+- The clock tree stage no longer calls the tree builder. It runs a trunk from
+  each test mux to the middle of its leaves and adds SLVT buffer levels of
+  fanout 8, each buffer at the middle of its loads, so every core_clk
+  register is six cells below its mux. The core_clk test mux moves beside its
+  pin (before, the port and the mux drove 50 um and took 90 ps at the slow
+  corner ahead of the first buffer), and the divider tap and the scan_clk
+  wires to the ref_clk and orx_clk test muxes are repeated every 60 um.
+- The ref_clk scan leg is sized from shift sessions at each corner (below).
+- Scan capture is no timed mode, so no hold is repaired into chained D pins
+  on scan_clk (``constraints/vitreous_dpd_scan_capture.sdc``).
+
+Two intermediate trees were read at placement estimates before this one. With
+the test mux left where the placer had it and the tap wire unbuffered, ref_clk
+reached 436.6 ps. Leaves split only by count left the leaves of the
+observation writer gate 118 um wide (one flop at 434 ps), which the 24 um
+span limit cured.
+
+Figures
+-------
+
+Clock tree stage database, placement estimates, after repair (slow corner
+unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c4c651a (extracted)
+     - 40551fb clock tree
+   * - core_clk insertion, f1 and f2
+     - 466.1 ps
+     - 333.0 ps
+   * - core_clk skew
+     - 80.0 ps
+     - 73.8 ps
+   * - core_clk insertion, fast corner
+     - 304.9 ps
+     - 228.8 ps
+   * - ref_clk insertion, f1 / f2
+     - 372.0 / 366.3 ps
+     - 402.3 / 396.9 ps
+   * - orx_clk insertion
+     - 175.0 ps
+     - 191.0 ps
+   * - Cells below the core_clk mux
+     - 10 to 12
+     - 6
+   * - Leaf drivers
+     -
+     - 1,349 ICG copies, 143 buffers
+   * - Clock-tree stage time
+     - about 2.3 h with global route
+     - 2,657 s
+
+Every gate group lies within the core_clk skew figure (mean insertion 284.6
+to 299.0 ps); the latest sinks are the factor macros' read clocks, each on a
+leaf of its own.
+
+Hold buffers of the clock tree stage (``scripts/hold_buffers.tcl``, by the
+pin that each chain of hold buffers ends on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends on
+     - c4c651a pass
+     - 40551fb
+   * - SI pin (scan hop)
+     - 8,718
+     - 5,375
+   * - Logic input
+     - 2,091
+     - 2,112
+   * - Several loads
+     - 1,761
+     - 475
+   * - D pin
+     - 621
+     - 454
+   * - Macro input
+     - 460
+     - 457
+   * - Output port or lockup latch
+     - 12
+     - 15
+   * - All
+     - 13,663
+     - 8,888
+
+The cut is 35%, not tenfold. A probe of the tree before repair (fast corner,
+impl constraints) found 5,372 SI endpoints of core_clk and 5,415 of scan_clk
+with hold slack between 0 and 15 ps, and only about 50 SI endpoints below 0.
+The hops under one leaf are thus hold-safe, and the buffers on them come from
+the 15 ps hold margin of the repair, which covers the error of placement
+estimates against extraction on long clock paths.
+
+Shift output hold at ref_clk_out, measured in the clock tree stage with the
+shift constraints (placement estimates, no leg buffer yet):
+
+.. code-block:: text
+
+   clock tree: shift hold at ref_clk_out -0.4 ps at the slow corner
+   clock tree: shift hold at ref_clk_out -7.7 ps at the typical corner
+   clock tree: shift hold at ref_clk_out -13.1 ps at the fast corner
+   clock tree: ref_clk scan leg lengthened by 3 to 3 buffers
+
+Setup after the stage's repair is -17.9 ps (TNS -668 ps) at the slow corner.
+Before repair the worst endpoints were the enables of the ICG copies
+(-151 ps, ``u_array_0.u_clock_gate.u_icg_leaf_380/ENA``), which repair took
+up; the worst after repair are the boundary units' product registers again.
+
+Not checked
+-----------
+
+Nothing here is extracted: global and detailed route follow. Equivalence of
+the ICG copies was not run (sign-off's equiv check). ``make clock-report``
+read this database with placement estimates. The hold margin by path class
+(a small margin for hops under one leaf) was not tried.
