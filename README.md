@@ -12,47 +12,47 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 ![Routed design, signal and clock wires over the cells, run make final of commit c4c651a](runs/final_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
-322.70 um, H 161.35 um, bounding box 52,068 um2). `make final` at commit
-c4c651a built the scan-leg clock tree (commit 421b147) through detailed route
-and the final stage to GDS, and the sign-off command ran every check once on
-that final database (`runs/scan_leg_pass.rst`, written to
-`runs/signoff.csv`): 25 checks pass, among them routing, drc, lvs, clocks,
-power, IR drop, rtl, equivalence and gatesim. Open are setup at the slow
-corner (-28.4 ps), `ref_clk_out` hold in shift (-22.9 ps at the fast
-corner) and three slew pins (368 ps against 320); the exceptions check is
-open as a `tool:` row, with the project's own check standing in; core_clk
-insertion misses in the project's own check. For that run F1 and F2 left
-out the scan-hop file, which then proved to be needed: they read it again
-since (commit dd2fcaa). The figures below come from that database unless a
-row says otherwise. A whole `make signoff` from a clean checkout has not
-been made. Every figure through the SRAMs rests on their typical-only
-Liberty and is an estimate.
+322.70 um, H 161.35 um, bounding box 52,068 um2, within the outline goal of
+52,000 to 52,100 um2). The last whole sign-off run read the final database of
+`make final` at commit c4c651a (`runs/scan_leg_pass.rst`, written to
+`runs/signoff.csv`): 25 checks passed, among them routing, drc, lvs, clocks,
+power, IR drop, rtl, equivalence and gatesim. Since then the clock trees are
+built from their sinks (commit 40551fb, `runs/clock_tree_leaves.rst`), and a
+new pass from the floorplan has reached global route; its detailed route,
+final stage and sign-off have not run. The table gives the figures of the
+c4c651a final database unless its run column names the new pass. A whole
+`make signoff` from a clean checkout has not been made. Every figure through
+the SRAMs rests on their typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at SS, f1 and f2 | 0 ps | -28.4 ps, 160 of 31,720 endpoints (TNS -1,672 ps), extracted | whole sign-off run on the c4c651a final database (`runs/scan_leg_pass.rst`) |
-| Hold, f1 and f2 | 0 ps | +14.8 ps (SS), +5.1 ps (FF), with the scan-hop file | `scripts/clock_report.tcl` on the c4c651a final database (same record) |
+| Setup at SS, new pass | 0 ps | -61.3 ps on global-route estimates after repair (TNS -14,234 ps); -19.2 ps on placement estimates of the same database, 67 endpoints | global route of the 40551fb pass (`runs/clock_tree_leaves.rst`) |
+| Hold, f1 and f2 | 0 ps | +14.8 ps (SS), +5.1 ps (FF), with the scan-hop file | `scripts/clock_report.tcl` on the c4c651a final database (`runs/scan_leg_pass.rst`) |
 | Setup and hold, shift | 0 ps | hold at `ref_clk_out`: passes at SS, -5.5 ps (TT), -22.9 ps (FF); every other shift path passes | whole sign-off run on the c4c651a final database |
-| Clock slew | 60 ps | 51.7 ps worst (TT) | same run |
+| `ref_clk_out` hold in shift, new pass | 0 ps | -0.4, -7.7 and -13.1 ps (SS, TT, FF) without a leg buffer, so the stage put in 3 BUFx2; not yet measured after them | clock tree stage of the 40551fb pass, placement estimates |
+| Clock slew | 60 ps | 51.7 ps worst (TT) | whole sign-off run on the c4c651a final database |
 | Slew at SS | 320 ps | 3 pins over, worst 367.8 ps (one net) | same run |
-| Router violations | 0 | 0 after eight iterations (6,458 s) | detailed route of `make final` at c4c651a (`runs/scan_leg_pass.rst`) |
-| Skew within each domain | 80 ps | core_clk 80.0 ps (SS), ref_clk 13.7 ps, orx_clk 6.6 ps | `scripts/clock_report.tcl` on the c4c651a final database |
-| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 466.1 ps (SS) and 304.9 ps (FF), orx_clk 175.0 ps, ref_clk 372.0 ps (SS, f1) | same script and database |
+| Router violations | 0 | 0 after eight iterations (6,458 s) | detailed route of `make final` at c4c651a |
+| Skew within each domain | 80 ps | core_clk 80.0 ps (SS), ref_clk 13.7 ps, orx_clk 6.6 ps, extracted | `scripts/clock_report.tcl` on the c4c651a final database |
+| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 466.1 ps (SS) and 304.9 ps (FF), orx_clk 175.0 ps, ref_clk 372.0 ps (SS, f1), extracted | same script and database |
+| Insertion and skew, new pass | 350 / 420 ps, 80 ps | core_clk 333.0 ps (SS) and 228.8 ps (FF), skew 73.8 ps; ref_clk 402.3 ps (f1) and 396.9 ps (f2); orx_clk 191.0 ps; placement estimates, every domain passes | `scripts/clock_report.tcl` on the clock tree database of the 40551fb pass |
+| Hold buffers | | 9,061 after global route, 5,446 on scan hops (14,867 and 8,718 in the c4c651a pass) | `scripts/hold_buffers.tcl` on the global route database of the 40551fb pass |
 | SLVT share | 25% | 21.5% of 155,570 cells | `scripts/vt_share.tcl` on the c4c651a final database |
 | Utilization of the L, final | | 58.4% (cells 19,224 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the c4c651a final database |
 | Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
 | Static IR drop per rail | 3% | 1.487% (VDD), 1.519% (VSS), SRAMs at 3.0, 2.0 and 2.5 mW, ideal supplies at the M7 pins | whole sign-off run on the c4c651a final database |
 | Power at TT on the workload | | 114.5 mW (macros 66.4 mW, clock 15.4 mW, leakage 1.6 mW) | same run |
 | drc and routing checks of the command | none judged | drc 3 of 3 items pass (markers in rules that stock blocks break too are not judged); routing 0 violations, 0 opens, 0 shorts | same run |
-| Scan-hop exceptions cover paths | every clock pair | 2 to 4 hold and max-delay paths for each of the four pairs, in f1 and f2 | `scripts/check_hop_exceptions.tcl` on the c4c651a final database |
-| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases at the mux and at `ref_clk_out`, next capture bit-exact, on the c4c651a final netlist (9,340 s in Icarus) | `sim/run_mode_switch.sh` (`runs/scan_leg_pass.rst`) |
-| Scan shift through every chain | all 8 | 8 of 8 on the c4c651a final netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` (same record) |
-| No unknown control output after reset | none | 14 of 14 on the c4c651a final netlist | `sim/run_reset_xcheck.sh` (same record) |
+| Timing exceptions | written reason, real paths, no blanket | exceptions 3 of 3 items pass (0 of 24 exceptions match no path) with one command pair per lockup latch; the project's check finds each of its 16 commands covering a path in f1 and f2 | `signoff run --only exceptions` on the c4c651a final database with the file of commit 794fd1c (`runs/exceptions.rst`) |
+| Mode switching, shortest ref_clk phase | 1,017 ps | 1,017.250 ps over 36,498 phases at the mux and at `ref_clk_out`, next capture bit-exact, on the c4c651a final netlist | `sim/run_mode_switch.sh`, 9,340 s in Icarus (`runs/scan_leg_pass.rst`) and 626 s in Verilator with the same lines (`runs/stage_times.rst`) |
+| Scan shift through every chain | all 8 | 8 of 8 on the c4c651a final netlist (1,935 and 1,936 flops) | `sim/run_scan_shift.sh`, 1,523 s in Icarus and 314 s in Verilator |
+| No unknown control output after reset | none | 14 of 14 on the c4c651a final netlist | `sim/run_reset_xcheck.sh` (`runs/scan_leg_pass.rst`) |
 | Netlist equal to the synthesized one | proved | equiv 6 of 6 items; structure 7 of 7 and crossings 8 of 8; rtl 7 of 7, of which 780 of 47,949 compare points rest on 20,000 random cycles and are not proved | whole sign-off run on the c4c651a final database |
 | Bench on the netlists | all pass | gatesim 24 of 24 items on the synthesized and final netlists | same run |
 | Refresh of 16 branches | 1,277,951 cycles | 1,214,235 cycles with SETTLE at 8,000 | bench `test=workload` in the same run |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | `tests/array/run.sh` |
-| Cells | about 52,000 (ceiling 104,000) | 135,321 synthesized, 155,570 placed in the final database | same run |
+| Cells | about 52,000 (ceiling 104,000) | 135,321 synthesized, 155,570 placed in the c4c651a final database | same run |
 | Bench, coverage, mutants | all pass | lines 99.3%, branches 98.5%, mutants 28 of 30 and 20 of 20 caught (bars 26 and 14) | same run |
 
 ## What is closed and what is open
@@ -67,19 +67,29 @@ Closed:
 - The whole RTL at `ROTATION_CELLS` = 3, frozen at 396b706, with its unit
   tests and the top-level bench, whose twelve runs pass on RTL and agree with
   the reference model on every case. Coverage and mutants run in CI.
-- Constraints for f1, f2 and shift, every exception with its reason. The
-  scan hops between functional clocks are bounded by their launching period
-  with no hold check (`constraints/vitreous_dpd_scan_hops.sdc`), read in f1,
-  f2 and the implementation; `scripts/check_hop_exceptions.tcl` shows each
-  of its clock pairs covering paths.
-- Every stage to GDS: scan stitching, clock trees with delayed scan_clk legs
-  into the ref_clk and orx_clk test muxes, global route with no overflow,
-  detailed route with no router violation, fill and GDS, and the hand-off
-  views (`make views`: SPEF, abstract LEF, Liberty for f1 and f2 at each
-  corner, netlist, GDS, constraints; last run on the b93bcad database).
+- Constraints for f1, f2 and shift, every exception with its reason. Each
+  lockup latch's scan hop is bounded by its launching period with no hold
+  check, from its launching clock to exactly the SI pins that it drives
+  (`constraints/vitreous_dpd_scan_hops.sdc`), and the sign-off exceptions
+  check passes on it. Scan capture is no timed mode, so the implementation
+  repairs no hold into chained D pins on scan_clk
+  (`constraints/vitreous_dpd_scan_capture.sdc`).
+- Clock trees designed from their sinks: core_clk and scan_clk enter on the
+  top edge above the centroid of the core_clk flops, every register has a
+  leaf driver beside it (a copy of its clock gate or a clock buffer), and
+  each tree is a trunk and SLVT levels of fanout 8 above the leaves. On
+  placement estimates every domain meets insertion and skew in f1 and f2 at
+  both corners; the ref_clk scan leg is sized in the tree stage from shift
+  sessions at SS, TT and FF.
+- Every stage to GDS on the c4c651a pass: scan stitching, clock trees, global
+  route with no overflow, detailed route with no router violation, fill and
+  GDS, and the hand-off views (`make views`: SPEF, abstract LEF, Liberty for
+  f1 and f2 at each corner, netlist, GDS, constraints; last run on the b93bcad
+  database). The new pass has no overflow at global route.
 - The scan shift, four-state reset and mode-switch simulations pass on the
-  c4c651a final netlist; each was seen to fail on a planted fault in earlier
-  runs.
+  c4c651a final netlist; each was seen to fail on a planted fault. The scan
+  shift and mode-switch netlist runs build in Verilator and give the Icarus
+  lines, in a tenth of the time.
 - On the c4c651a final database the whole sign-off run passes 25 checks:
   size, equivalence, rtl, structure, crossings, gatesim, bench, coverage,
   mutants, placement, macros, grid, routing, drc, lvs, power, IR drop
@@ -87,45 +97,37 @@ Closed:
   goals, lock and design. SLVT share, skew and the floorplan and scan
   targets pass there too.
 
-Open (`signoff/pending` has a row for each miss):
+Open (`signoff/pending` has a row for each miss of the last sign-off run):
 
-- Setup misses by 28.4 ps at the slow corner in f1 and f2 (160 endpoints).
-  The worst path is about 30 cells of carry logic inside a boundary unit's
-  product register, launched 57 ps later on the array_0 clock tree than it
-  is captured. The ECO stage (five more buffers on the ref_clk scan leg,
-  SDFHx2 for the SDFHx1 flops that start failing paths, then repair on
-  extracted wires) takes this database from -28.4 to -9.7 ps on its own
-  extraction and repairs the slew pins, but its router was ended twice by
-  the kernel for want of memory (49 GB in its first iteration with the
-  machine to itself, in the session that also held the timer). Split into
-  `make eco_repair` and `make eco`, the routing part in a session of its
-  own read the guides of every net and set out to route the whole block
-  again (47 GB and 1.6 million violations at 30% of its first iteration),
-  so it was stopped. No form of the stage routes on this machine yet, and
-  it is not ahead of `final`.
-- In shift, `ref_clk_out` misses output hold by 5.5 ps (TT) and 22.9 ps
-  (FF): the scan_clk leg of 13 buffers still leaves the port a little ahead
-  of the mean scan_clk arrival at the registers. The ECO stage's five more
-  buffers on that leg are meant to close it.
-- Three pins on one net see 368 ps of slew at the slow corner against 320.
-- exceptions (`tool:` row): the command counts the eight scan-hop commands
-  as matching no path, yet they do (without them four hops miss hold by up
-  to 220 ps); `scripts/check_hop_exceptions.tcl` stands in.
-- core_clk insertion is 466 ps at the slow corner against 350 ps, with
-  skew at 80.0 ps. The core_clk pin sits at x = 37 um, far from the middle
-  of the registers, the gated array trees are seven buffers deep, and the
-  tree builder puts six delay buffers ahead of the ungated registers to
-  balance them.
-- A whole `make signoff` from a clean checkout has not been run: the stages
-  to GDS take about seven hours and the sign-off run about two more.
-- The clock-tree stage's net names for the scan_clk leg buffers equal the
-  buffers' names, which Verilog refuses; the final stage renames the 26
-  nets (`flow/finish.tcl`), and the clock-tree stage keeps the clash until
-  it is next changed.
-- The clock-tree stage inserts 13,663 hold buffers with the delayed scan_clk
-  legs (about 14,600 before): most on ordinary scan hops, 40 to 45 ps short
-  at the fast corner, and on the observation crossings with test_mode high
-  and scan_en free. Global route adds 1,204 (`runs/scan_leg_trial.rst`).
+- Setup at the slow corner: -28.4 ps extracted on the c4c651a database, and
+  -61.3 ps on global-route estimates of the new pass (-19.2 ps on placement
+  estimates). The worst class is still the boundary units' product
+  registers (a product register, its operand mux and a 19 by 19 multiplier
+  in one cycle), with the rotation cells' products, two basis partial sums,
+  the stream transmitter's output data and the ref_clk mux enables behind
+  it. The better tree did not change this class, so the next step is the
+  post-route ECO on the new pass and, if it leaves more than it recovers, a
+  pipelined product in `dpd_boundary_unit`.
+- The post-route ECO does not yet route end to end. Its causes are found
+  (`runs/eco_route.rst`): the repair's extraction rewrote every saved wire,
+  and every net kept its guides. The stage now restores the router's wires
+  on untouched nets and keeps guides only on open nets; a probe routed
+  3,523 reopened nets through the first iteration at 20.6 GB. It is not yet
+  ahead of `final`.
+- Hold buffers: 9,061 after global route of the new pass against 14,867
+  before, not the tenfold cut aimed at. About 10,900 scan hops under one
+  leaf have 0 to 15 ps of hold slack and only 56 below zero, so the 15 ps
+  repair margin puts most of the 5,446 scan-hop buffers on hops that are
+  already safe. A small margin for those hops is the next change.
+- Three pins on one net see 368 ps of slew at the slow corner against 320
+  (c4c651a database); global route now repairs slew and capacitance with a
+  20% margin.
+- core_clk insertion (466.1 ps) and `ref_clk_out` shift hold (-22.9 ps) miss
+  on the c4c651a database; the new pass meets both on placement estimates
+  and has not been extracted.
+- A whole `make signoff` from a clean checkout has not been run. From the
+  logs of the c4c651a pass it needs about 6 h (`runs/stage_times.rst`), with
+  the netlist simulations in Verilator beside the sign-off command.
 - Size. Synthesis of the frozen RTL at `ROTATION_CELLS` = 3 gives 135,321
   standard cells (135,331 with the ten macros, `build/synth/synth_stat.txt`)
   against the estimate of about 52,000. Its 15,482 flops make eight scan
@@ -142,7 +144,8 @@ Open (`signoff/pending` has a row for each miss):
 - Two mutants of the current draw survive, and both were shown by proof to
   change no output (the clock mux's own reset, bit 35 of a basis product).
 - The mode-switch netlist simulation uses zero-delay cells, so it shows the
-  mux logic free of short phases, not glitches from cell delays.
+  mux logic free of short phases, not glitches from cell delays. Verilator
+  has two states, so the four-state reset simulation stays in Icarus.
 
 ## Building and testing
 
@@ -171,21 +174,19 @@ content of its inputs changes.
 shift at the slow and fast corners, then the block's own checks on the final
 database and netlist. Those are the scan shift through every chain, the
 four-state reset simulation, the mode-switch netlist simulation, the clock
-insertion and skew by domain, mode and corner (`scripts/clock_report.tcl`),
-the SLVT share (`scripts/vt_share.tcl`), the utilization of the L
-(`scripts/check_floorplan.tcl`) and the coverage of the scan-hop exceptions
-(`scripts/check_hop_exceptions.tcl`, `make hop-exceptions`), which stands in
-for the command's exceptions check. Each writes its log and status to
-`build/signoff_checks/`, and the script fails unless all pass and the command
-says SIGNOFF PASS. It takes several hours: the mode-switch netlist run alone
-took 146 and 156 minutes in Icarus on the last two final netlists.
-`make eco_repair` lengthens the ref_clk scan leg, upsizes the flops that
-start failing setup paths and repairs the routed database on extracted
-wires; `make eco` then routes in a session of its own, which so far routes
-the whole block again and runs out of memory (`runs/scan_leg_pass.rst`).
-Neither is yet a step of `make final`. `make report-layout` draws
-the routed layout, and `make views` writes the hand-off views to
-`build/views/`.
+insertion and skew by domain, mode, corner and gate group
+(`scripts/clock_report.tcl`), the SLVT share (`scripts/vt_share.tcl`), the
+utilization of the L (`scripts/check_floorplan.tcl`) and the coverage of the
+scan-hop exceptions (`scripts/check_hop_exceptions.tcl`, `make
+hop-exceptions`). Each writes its log and status to `build/signoff_checks/`,
+and the script fails unless all pass and the command says SIGNOFF PASS. The
+scan shift and mode-switch netlist runs build in Verilator and fall back to
+Icarus. `make hold-buffers` counts the hold buffers of a database by the pin
+that each chain of them ends on. `make eco_repair` repairs the routed
+database on extracted wires and `make eco` routes the nets that it opened
+(`runs/eco_route.rst`); neither is yet a step of `make final`. `make
+report-layout` draws the routed layout, and `make views` writes the hand-off
+views to `build/views/`.
 
 ## Repository
 
