@@ -133,6 +133,15 @@ The hops under one leaf are thus hold-safe, and the buffers on them come from
 the 15 ps hold margin of the repair, which covers the error of placement
 estimates against extraction on long clock paths.
 
+A probe on the tree before repair tried the margin by path class. Of the
+15,484 hops, 13,992 join two flops of one leaf. With a hold false path on
+their SI pins for the probe, SI endpoints under 15 ps fell from 10,899 to
+1,820, and after ``unset_path_exceptions`` on the same pins they were 10,899
+again, with 102 under 3 ps. ``set_disable_timing -from CLK -to SI`` on those
+instances removed only 54 (10,845), so it does not take the hold check off.
+A repair with a 3 ps margin for the hops under one leaf and 15 ps for every
+other path would thus buffer about 1,900 SI pins in place of 5,446.
+
 Shift output hold at ref_clk_out, measured in the clock tree stage with the
 shift constraints (placement estimates, no leg buffer yet):
 
@@ -154,4 +163,5 @@ Not checked
 Nothing here is extracted: global and detailed route follow. Equivalence of
 the ICG copies was not run (sign-off's equiv check). ``make clock-report``
 read this database with placement estimates. The hold margin by path class
-(a small margin for hops under one leaf) was not tried.
+(a small margin for hops under one leaf) was not run as a repair; only the
+probe above counted its effect.
