@@ -84,7 +84,7 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
         puts "clock tree: ref_clk scan leg lengthened by $extra to $leg_length buffers"
     }
 
-    # Repair setup, then hold with a margin, at both corners. Repair may size
+    # Repair setup, then hold by path class, at both corners. Repair may size
     # a scan flop up to SDFHx2, x3 or x4 (same function and pins): the worst
     # sign-off paths started at SDFHx1 operand flops driving 21 fF at 275 ps
     # of slew. It adds no scan flop of its own.
@@ -93,7 +93,8 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     # an iteration takes about 7 s, and the unbounded repair had run 35
     # minutes with the worst slack still near -30 ps.
     repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 100 -verbose
-    repair_timing -hold -hold_margin 15 -verbose
+    source $project/flow/hold_repair.tcl
+    repair_hold_by_class 15 3
 
     # Legalize the repairs
     detailed_placement

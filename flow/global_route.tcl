@@ -50,7 +50,8 @@ estimate_parasitics -global_routing
 # Repair the worst endpoint for 30 iterations, the big misses that routed
 # wires add, and leave the rest to the run record
 repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 30 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+source $project/flow/hold_repair.tcl
+repair_hold_by_class 15 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $project/build/global_route/congestion_repair_timing.rpt
