@@ -118,7 +118,9 @@ Open (`signoff/pending` has a row for each miss of the last sign-off run):
   before, not the tenfold cut aimed at. About 10,900 scan hops under one
   leaf have 0 to 15 ps of hold slack and only 56 below zero, so the 15 ps
   repair margin puts most of the 5,446 scan-hop buffers on hops that are
-  already safe. A small margin for those hops is the next change.
+  already safe. The clock tree and global route stages now give those hops
+  a 3 ps margin and every other path 15 ps (commit 7fd44f7); a probe counts
+  about 1,900 SI pins left to buffer, but no stage has run with it yet.
 - Three pins on one net see 368 ps of slew at the slow corner against 320
   (c4c651a database); global route now repairs slew and capacitance with a
   20% margin.
