@@ -157,6 +157,32 @@ Before repair the worst endpoints were the enables of the ICG copies
 (-151 ps, ``u_array_0.u_clock_gate.u_icg_leaf_380/ENA``), which repair took
 up; the worst after repair are the boundary units' product registers again.
 
+Global route
+------------
+
+``make global_route`` on that clock tree took 3,718 s (4,595 s in the
+c4c651a pass) with no overflow:
+
+.. code-block:: text
+
+   global route: after routing
+   worst slack max -66.54
+   global route: after repair
+   worst slack max -61.30
+   tns max -14234.42
+   worst slack min 14.93
+   [INFO RSZ-0032] Inserted 173 hold buffers.
+
+It added 173 hold buffers (1,204 in the c4c651a pass), 9,061 in all. On
+placement estimates the same database misses setup on 67 endpoints, worst
+-19.2 ps: the boundary units' product registers (42), the rotation cells'
+registers (9), the stream transmitter's output data (10), two basis
+partial sums and the two falling-edge enables of the ref_clk mux. The worst
+path runs from ``u_array_0.u_boundary.operand_d[3]`` through about 30 cells
+of multiplier and adder to ``product_1[29]``, 955 ps of logic. The c4c651a
+pass read -61.2 ps at global route, so the new tree has not changed this
+class.
+
 Not checked
 -----------
 

@@ -40,3 +40,4 @@ ECO routing part in a session of its own on the eco_repair database (stopped: wh
 "scan-hop exceptions check on the c4c651a final database, one command pair per lockup latch (794fd1c)",final (GDS),f1 f2 shift at SS TT FF extracted,,,,,,,,exceptions.rst
 "ECO routing probe: 3,523 nets reopened on the c4c651a detail route (11981e0, stopped in iteration 1)",detailed route (stopped),none,,,,,1604 after iteration 0,,,eco_route.rst
 clock trees built from their sinks (40551fb),clock tree,impl both corners placement parasitics,-17.9,-668.2,14.3,not routed,not routed,24914,,clock_tree_leaves.rst
+global route of the 40551fb pass (clock trees from their sinks),global route,impl both corners global-route parasitics,-61.3,-14234.4,14.9,0,not routed,24956,,clock_tree_leaves.rst

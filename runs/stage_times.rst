@@ -324,3 +324,41 @@ Not run: a whole ``make signoff`` with the Verilator scripts, the reset
 simulation in Verilator, and Verilator runs with random initial values.
 The Icarus fallback was run only on a hand-written netlist of two chains,
 with the Verilator build stopped by ``SIM_BUILD_TIMEOUT``.
+
+Pass of commit 40551fb
+----------------------
+
+The pass with the clock trees built from their sinks ran from the floorplan
+on 2026-12-26, beside other jobs up to the clock tree. Times are those that
+``flow/stage.sh`` printed; the router's peak is its own ``DRT-0267`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - c4c651a pass
+   * - Floorplan, power grid, scan swap
+     - 44 s, 256 s, 30 s
+     - 38 s, 142 s, 13 s
+   * - Global placement, repair, detailed placement
+     - 418 s, 1,302 s, 40 s
+     - 113 s, 626 s, see above
+   * - Scan stitch (with the clock leaves)
+     - 106 s
+     - not recorded
+   * - Clock tree (tree, shift sessions and repair)
+     - 2,657 s
+     - 4,038 s
+   * - Global route
+     - 3,718 s
+     - 4,595 s
+   * - Detailed route, first iteration
+     - 1,212 s, peak 19.6 GB
+     - 1,895 s, peak 40.2 GB
+
+The clock tree stage is faster because it builds no tree with the tree
+builder and repairs 8,888 hold buffers in place of 13,663. The detailed
+route's first iteration held half the memory of the c4c651a pass. The rest
+of the detailed route, the final stage and the sign-off step had not ended
+when this table was written.
