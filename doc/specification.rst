@@ -342,7 +342,9 @@ Scan
 Scan uses eight chains of SDFHx1 flip-flops, stitched after placement. The
 die is cut into eight vertical strips of equal flip-flop count, and each
 chain runs through its strip leaf by leaf, so that most scan hops join two
-flip-flops under one clock leaf driver and need no hold buffer. The frozen RTL has 15,482 flip-flops, so each chain holds 1,935 or
+flip-flops under one clock leaf driver and need no hold buffer. The flow
+repairs hold with 15 ps of margin over the 10 ps uncertainty, and with 3 ps
+on those hops, whose launch and capture share every clock cell. The frozen RTL has 15,482 flip-flops, so each chain holds 1,935 or
 1,936 of them (chain file of ``make final`` at commit c4c651a), and a
 shift through the longest chain takes 1,936 ``scan_clk`` cycles. A lockup
 latch is placed where a chain passes from one clock tree to another. No chain
