@@ -183,11 +183,57 @@ of multiplier and adder to ``product_1[29]``, 955 ps of logic. The c4c651a
 pass read -61.2 ps at global route, so the new tree has not changed this
 class.
 
+Detailed route and final
+------------------------
+
+``make detail_route`` took 4,258 s on 12 threads (6,458 s in the c4c651a
+pass) and left no violation, with a peak of 20.7 GB (42.6 GB before):
+
+.. code-block:: text
+
+   41453  6457  5360  186  3  0
+   detailed route: 0 violations left
+
+The final stage took 108 s and renamed no net, since the clock tree stage
+no longer gives a net its buffer's name. The project's checks on the final
+database and netlist:
+
+.. code-block:: text
+
+   clock_report: f1 slow core_clk 15103 sinks, insertion 328.6 ps (limit 350), skew 85.7 ps (limit 80): FAIL
+   clock_report: f1 slow ref_clk 104 sinks, insertion 383.7 ps (limit 420), skew 12.5 ps (limit 80): PASS
+   clock_report: f1 slow orx_clk 309 sinks, insertion 184.9 ps (limit 350), skew 19.9 ps (limit 80): PASS
+   clock_report: f1 fast core_clk 15103 sinks, insertion 228.6 ps (limit 350), skew 64.9 ps (limit 80): PASS
+   clock_report: f1 slow timing: setup WNS -45.8 ps TNS -3171.4 ps, hold WNS 26.6 ps TNS 0.0 ps
+   clock_report: f1 fast timing: setup WNS 168.1 ps TNS 0.0 ps, hold WNS 6.2 ps TNS 0.0 ps
+   vt_share: PASS, SLVT is 23.4% of 148776 cells, at most 25%
+   check_floorplan: PASS
+   check_hop_exceptions: PASS, 16 commands for 8 lockup latches
+   scan_shift: took 335 s
+   8 passed, 0 failed
+   FAIL netlist: reset 1: control outputs known after settling (321 violations, unknown: scan_out (bits 00001000))
+   11 passed, 3 failed
+
+F2 gives the same core_clk figures and ref_clk 377.7 ps. Insertion now
+meets every limit extracted. The core_clk skew misses by 5.7 ps at the slow
+corner: the earliest sink is an array_1 leaf at 242.9 ps, the latest the
+factor macros' read clocks at 328.6 ps, each on an ICGx4 leaf of its own
+driving a 25 fF pin, and the ungated leaves reach 324.2 ps. Setup on the
+project's extraction is -45.8 ps (-28.4 ps on the c4c651a database), again
+on the boundary units' products.
+
+The reset simulation fails on scan_out[3]. Chain 3 ends on
+``u_array_0.u_sequencer.bs_data[34]``, which the scan stitch took for a reset
+flop from its ``$_SDFFE_`` name, but that name comes from a load of zero on
+``bs_accept``, and the register has no reset in the RTL. The stitch needs a
+better test of a reset than the cell name.
+
 Not checked
 -----------
 
-Nothing here is extracted: global and detailed route follow. Equivalence of
-the ICG copies was not run (sign-off's equiv check). ``make clock-report``
+The sign-off command has not run on this pass, so equivalence of the ICG
+copies, the command's own timing and the drc and lvs checks are not known.
+The mode-switch netlist simulation passed 22 of 22 in Verilator (499 s). ``make clock-report``
 read this database with placement estimates. The hold margin by path class
 (a small margin for hops under one leaf) was not run as a repair; only the
 probe above counted its effect.

@@ -9,7 +9,7 @@ commands and coefficients travel as packets on two 64-bit AXI4-Stream ports.
 The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 (1017.25 ps), with ten SRAM macros on an L-shaped outline.
 
-![Routed design, signal and clock wires over the cells, run make final of commit c4c651a](runs/final_layout.png)
+![Routed design, signal and clock wires over the cells, final database of the 40551fb pass](runs/final_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
 322.70 um, H 161.35 um, bounding box 52,068 um2, within the outline goal of
@@ -18,8 +18,9 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 `runs/signoff.csv`): 25 checks passed, among them routing, drc, lvs, clocks,
 power, IR drop, rtl, equivalence and gatesim. Since then the clock trees are
 built from their sinks (commit 40551fb, `runs/clock_tree_leaves.rst`), and a
-new pass from the floorplan has reached global route; its detailed route,
-final stage and sign-off have not run. The table gives the figures of the
+new pass from the floorplan has reached the final database with no router
+violation; the project's checks ran on it, and the sign-off command has
+not. The table gives the figures of the
 c4c651a final database unless its run column names the new pass. A whole
 `make signoff` from a clean checkout has not been made. Every figure through
 the SRAMs rests on their typical-only Liberty and is an estimate.
@@ -27,7 +28,7 @@ the SRAMs rests on their typical-only Liberty and is an estimate.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at SS, f1 and f2 | 0 ps | -28.4 ps, 160 of 31,720 endpoints (TNS -1,672 ps), extracted | whole sign-off run on the c4c651a final database (`runs/scan_leg_pass.rst`) |
-| Setup at SS, new pass | 0 ps | -61.3 ps on global-route estimates after repair (TNS -14,234 ps); -19.2 ps on placement estimates of the same database, 67 endpoints | global route of the 40551fb pass (`runs/clock_tree_leaves.rst`) |
+| Setup at SS, new pass | 0 ps | -45.8 ps on the project's extraction (TNS -3,171 ps); -61.3 ps on global-route estimates after repair | `scripts/clock_report.tcl` on the final database and the global route of the 40551fb pass (`runs/clock_tree_leaves.rst`) |
 | Hold, f1 and f2 | 0 ps | +14.8 ps (SS), +5.1 ps (FF), with the scan-hop file | `scripts/clock_report.tcl` on the c4c651a final database (`runs/scan_leg_pass.rst`) |
 | Setup and hold, shift | 0 ps | hold at `ref_clk_out`: passes at SS, -5.5 ps (TT), -22.9 ps (FF); every other shift path passes | whole sign-off run on the c4c651a final database |
 | `ref_clk_out` hold in shift, new pass | 0 ps | -0.4, -7.7 and -13.1 ps (SS, TT, FF) without a leg buffer, so the stage put in 3 BUFx2; not yet measured after them | clock tree stage of the 40551fb pass, placement estimates |
@@ -36,8 +37,11 @@ the SRAMs rests on their typical-only Liberty and is an estimate.
 | Router violations | 0 | 0 after eight iterations (6,458 s) | detailed route of `make final` at c4c651a |
 | Skew within each domain | 80 ps | core_clk 80.0 ps (SS), ref_clk 13.7 ps, orx_clk 6.6 ps, extracted | `scripts/clock_report.tcl` on the c4c651a final database |
 | Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 466.1 ps (SS) and 304.9 ps (FF), orx_clk 175.0 ps, ref_clk 372.0 ps (SS, f1), extracted | same script and database |
-| Insertion and skew, new pass | 350 / 420 ps, 80 ps | core_clk 333.0 ps (SS) and 228.8 ps (FF), skew 73.8 ps; ref_clk 402.3 ps (f1) and 396.9 ps (f2); orx_clk 191.0 ps; placement estimates, every domain passes | `scripts/clock_report.tcl` on the clock tree database of the 40551fb pass |
+| Insertion and skew, new pass | 350 / 420 ps, 80 ps | core_clk 328.6 ps (SS) and 228.6 ps (FF), skew 85.7 ps (SS, misses) and 64.9 ps (FF); ref_clk 383.7 ps (f1) and 377.7 ps (f2); orx_clk 184.9 ps; extracted | `scripts/clock_report.tcl` on the final database of the 40551fb pass |
 | Hold buffers | | 9,061 after global route, 5,446 on scan hops (14,867 and 8,718 in the c4c651a pass) | `scripts/hold_buffers.tcl` on the global route database of the 40551fb pass |
+| Router, new pass | 0 | 0 violations after six iterations, 4,258 s, 20.7 GB peak (6,458 s and 42.6 GB before) | detailed route of the 40551fb pass |
+| Netlist simulations, new pass | all pass | scan shift 8 of 8, mode switch 22 of 22; reset 11 of 14 (scan_out[3] unknown, below) | `sim/` scripts on the final netlist of the 40551fb pass |
+| SLVT share, new pass | 25% | 23.4% of 148,776 cells | `scripts/vt_share.tcl` on the same database |
 | SLVT share | 25% | 21.5% of 155,570 cells | `scripts/vt_share.tcl` on the c4c651a final database |
 | Utilization of the L, final | | 58.4% (cells 19,224 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the c4c651a final database |
 | Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
@@ -100,8 +104,8 @@ Closed:
 Open (`signoff/pending` has a row for each miss of the last sign-off run):
 
 - Setup at the slow corner: -28.4 ps extracted on the c4c651a database, and
-  -61.3 ps on global-route estimates of the new pass (-19.2 ps on placement
-  estimates). The worst class is still the boundary units' product
+  -45.8 ps on the project's extraction of the new pass (-61.3 ps on its
+  global-route estimates). The worst class is still the boundary units' product
   registers (a product register, its operand mux and a 19 by 19 multiplier
   in one cycle), with the rotation cells' products, two basis partial sums,
   the stream transmitter's output data and the ref_clk mux enables behind
@@ -125,8 +129,14 @@ Open (`signoff/pending` has a row for each miss of the last sign-off run):
   (c4c651a database); global route now repairs slew and capacitance with a
   20% margin.
 - core_clk insertion (466.1 ps) and `ref_clk_out` shift hold (-22.9 ps) miss
-  on the c4c651a database; the new pass meets both on placement estimates
-  and has not been extracted.
+  on the c4c651a database. On the new pass insertion meets every limit
+  extracted, but core_clk skew is 85.7 ps at the slow corner against 80: the
+  factor macros' read clocks, each on an ICGx4 leaf driving a 25 fF pin, are
+  the latest sinks. Its shift hold awaits the sign-off command.
+- The reset simulation of the new pass's netlist leaves scan_out[3] unknown:
+  chain 3 ends on a register that the scan stitch took for a reset flop
+  from its `$_SDFFE_` cell name, which comes from a load of zero and not a
+  reset.
 - A whole `make signoff` from a clean checkout has not been run. From the
   logs of the c4c651a pass it needs about 6 h (`runs/stage_times.rst`), with
   the netlist simulations in Verilator beside the sign-off command.
