@@ -41,3 +41,4 @@ ECO routing part in a session of its own on the eco_repair database (stopped: wh
 "ECO routing probe: 3,523 nets reopened on the c4c651a detail route (11981e0, stopped in iteration 1)",detailed route (stopped),none,,,,,1604 after iteration 0,,,eco_route.rst
 clock trees built from their sinks (40551fb),clock tree,impl both corners placement parasitics,-17.9,-668.2,14.3,not routed,not routed,24914,,clock_tree_leaves.rst
 global route of the 40551fb pass (clock trees from their sinks),global route,impl both corners global-route parasitics,-61.3,-14234.4,14.9,0,not routed,24956,,clock_tree_leaves.rst
+detailed route and final of the 40551fb pass,GDS,f1 slow extracted (project's extraction),-45.8,-3171.4,"26.6 (SS), 6.2 (FF)",0,0 router violations,,148776,clock_tree_leaves.rst

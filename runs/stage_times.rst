@@ -353,12 +353,17 @@ on 2026-12-26, beside other jobs up to the clock tree. Times are those that
    * - Global route
      - 3,718 s
      - 4,595 s
-   * - Detailed route, first iteration
-     - 1,212 s, peak 19.6 GB
-     - 1,895 s, peak 40.2 GB
+   * - Detailed route (six iterations)
+     - 4,258 s, peak 20.7 GB
+     - 6,458 s, peak 42.6 GB
+   * - Final
+     - 108 s
+     - 70 s
 
 The clock tree stage is faster because it builds no tree with the tree
 builder and repairs 8,888 hold buffers in place of 13,663. The detailed
-route's first iteration held half the memory of the c4c651a pass. The rest
-of the detailed route, the final stage and the sign-off step had not ended
-when this table was written.
+route held half the memory of the c4c651a pass, and its first iteration
+took 1,212 s against 1,895 s. The stages from the floorplan to the final
+database took 12,937 s (3 h 36 min). On the final netlist the scan shift
+run took 335 s and the mode-switch run 499 s in Verilator; the sign-off
+command did not run on this pass.
