@@ -256,12 +256,11 @@ measures that output hold at the slow, typical and fast corners in sessions
 of its own and puts LVT BUFx2 into the ``scan_clk`` leg of the ``ref_clk``
 test mux until every corner has 15 ps of slack.
 
-Scan capture (``test_mode`` high, ``scan_en`` low) is not a timed mode.
-Between the clock trees, ``scan_clk`` arrives at different times, and closing
-capture hold there would put hold buffers on functional paths that F1 and F2
-do not need. The implementation constraints therefore repair no hold into
-the D pins of chained flip-flops on ``scan_clk``, and test patterns must mask
-the capture of registers that a path from another clock tree reaches.
+Scan capture (``test_mode`` high, ``scan_en`` low) is not a mode of its own.
+The SDFH cell's hold check on D does not depend on SE, so shift mode times
+the D pins on ``scan_clk`` at SS, TT and FF as well, and those are exactly
+the capture paths. The implementation repairs hold on them, and the sign-off
+run in shift mode checks their hold, so capture hold is closed with shift.
 
 Timing budgets
 --------------

@@ -1,7 +1,7 @@
 # Back-end stages, included by the Makefile after its stage settings
 
-# Scan hops and scan capture, read from the clock tree on
-SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc constraints/vitreous_dpd_scan_capture.sdc
+# Scan hops, read from the clock tree on
+SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
 
 .PHONY: scan_stitch clock_tree global_route detail_route eco_repair eco final views backend
 .PHONY: clock-report vt-share hop-exceptions hold-buffers report-layout

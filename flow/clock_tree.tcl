@@ -61,7 +61,6 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     set clock_tree_built 1
     read_constraints
     read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
-    read_sdc $project/constraints/vitreous_dpd_scan_capture.sdc
     estimate_parasitics -placement
     report_clock_latency
     puts "clock tree: before repair"

@@ -15,7 +15,6 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set clock_tree_built 1
 read_constraints
 read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
-read_sdc $project/constraints/vitreous_dpd_scan_capture.sdc
 
 # Extract the routed wires with the platform's OpenRCX model and give the
 # same parasitics to both corners

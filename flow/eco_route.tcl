@@ -140,7 +140,6 @@ save_stage $eco_stage
 set clock_tree_built 1
 read_constraints
 read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
-read_sdc $project/constraints/vitreous_dpd_scan_capture.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/after.spef

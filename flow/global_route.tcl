@@ -7,7 +7,6 @@ open_stage clock_tree
 set clock_tree_built 1
 read_constraints
 read_sdc $project/constraints/vitreous_dpd_scan_hops.sdc
-read_sdc $project/constraints/vitreous_dpd_scan_capture.sdc
 set_wire_rc -clock -layer M5
 file mkdir $project/build/global_route
 

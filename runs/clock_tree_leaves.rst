@@ -45,8 +45,9 @@ Fix
   corner ahead of the first buffer), and the divider tap and the scan_clk
   wires to the ref_clk and orx_clk test muxes are repeated every 60 um.
 - The ref_clk scan leg is sized from shift sessions at each corner (below).
-- Scan capture is no timed mode, so no hold is repaired into chained D pins
-  on scan_clk (``constraints/vitreous_dpd_scan_capture.sdc``).
+- Scan capture was declared untimed, so no hold was repaired into chained D
+  pins on scan_clk (a scan capture constraints file, removed again after the
+  sign-off run below).
 
 Two intermediate trees were read at placement estimates before this one. With
 the test mux left where the placer had it and the tap wire unbuffered, ref_clk
@@ -228,12 +229,44 @@ flop from its ``$_SDFFE_`` name, but that name comes from a load of zero on
 ``bs_accept``, and the register has no reset in the RTL. The stitch needs a
 better test of a reset than the cell name.
 
+Sign-off command on the final database
+---------------------------------------
+
+``signoff run`` started on this final database at landing and had these
+results before the record was written (the rest had not ended):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 2124 s
+   PASS  crossings    8 of 8 items passed, 1161 s
+   PASS  lvs          7 of 7 items passed, 1279 s
+   OPEN  electrical   10 of 19 items passed, 4191 s
+   fail slew/f1/SS: 67 pins over; worst u_array_1.u_clock_gate.u_icg_leaf_459/SE 0.4676 ns (at most 0.32)
+   OPEN  slack        47 of 54 items passed, 4200 s
+   fail setup/f1/SS: -0.045843 ns, u_array_1.u_boundary.operand_x[16]$_DFFE_PP_/QN to u_array_1.u_boundary.product_3[28]$_DFFE_PP_/D; 256 of 33063 endpoints miss
+   fail hold/f1/FF: -0.010957 ns, scan_in[7] to u_array_1.g_cell[0].u_cell.accumulator_b[9]$_DFFE_PP_/SI; 2 of 33050 endpoints miss
+   fail hold/shift/FF: -0.084391 ns, u_obs_capture.u_fifo.write_gray[0]$_SDFFE_PP0P_/QN to u_obs_capture.u_fifo.u_write_gray_sync.sync_0[0]$_DFF_P_/D; 40 of 33063 endpoints miss
+
+Equivalence passes with the ICG copies. Three findings follow.
+
+- Shift mode times the D pins on scan_clk, because the SDFH cell's hold
+  check on D does not depend on SE. The scan capture file had stopped hold
+  repair on exactly those pins, and the orx_clk tree no longer has a
+  delayed scan_clk leg, so the orx to core crossings miss hold in shift by
+  up to 86 ps (37 to 40 endpoints). The capture file is removed and the
+  specification now says that shift closes capture hold; the flow repairs
+  D-pin hold on scan_clk again from the next clock tree run.
+- The SE pins of the ICG copies see up to 468 ps of slew: the scan_en
+  tree was not rebuilt for the 1,349 new loads.
+- In f1 and f2 two SI pins fed from scan_in[7] miss hold at the fast corner
+  by 11 ps.
+
 Not checked
 -----------
 
-The sign-off command has not run on this pass, so equivalence of the ICG
-copies, the command's own timing and the drc and lvs checks are not known.
-The mode-switch netlist simulation passed 22 of 22 in Verilator (499 s). ``make clock-report``
+The sign-off command's checks that had not ended at the time of writing
+(drc, routing, power, IR drop, clocks, exceptions and others) are not
+known. The mode-switch netlist simulation passed 22 of 22 in Verilator (499 s). ``make clock-report``
 read this database with placement estimates. The hold margin by path class
 (a small margin for hops under one leaf) was not run as a repair; only the
 probe above counted its effect.

@@ -170,8 +170,8 @@ What was not checked
   of the 574 that it should route, its violations and its slack are not
   known.
 - The pin-count rule for cloned and split nets ran on no repair.
-- The ECO stages now read ``constraints/vitreous_dpd_scan_capture.sdc``
-  after the scan-hop file, as the other stages do; no ECO run has read it.
+- The ECO stages read a scan capture constraints file for a while, as the
+  other stages did; no ECO run read it, and it has since been removed.
 - The 29 metal-spacing violations left on M1 to M3 in the 20-net probe
   were not traced to their nets.
 - No antenna check, and no check that the nets set aside kept their wires

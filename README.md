@@ -19,8 +19,9 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 power, IR drop, rtl, equivalence and gatesim. Since then the clock trees are
 built from their sinks (commit 40551fb, `runs/clock_tree_leaves.rst`), and a
 new pass from the floorplan has reached the final database with no router
-violation; the project's checks ran on it, and the sign-off command has
-not. The table gives the figures of the
+violation. The project's checks ran on it, and the sign-off command was
+started on it at the end of the session; its results so far are in the
+table and the record. The table gives the figures of the
 c4c651a final database unless its run column names the new pass. A whole
 `make signoff` from a clean checkout has not been made. Every figure through
 the SRAMs rests on their typical-only Liberty and is an estimate.
@@ -28,7 +29,9 @@ the SRAMs rests on their typical-only Liberty and is an estimate.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at SS, f1 and f2 | 0 ps | -28.4 ps, 160 of 31,720 endpoints (TNS -1,672 ps), extracted | whole sign-off run on the c4c651a final database (`runs/scan_leg_pass.rst`) |
-| Setup at SS, new pass | 0 ps | -45.8 ps on the project's extraction (TNS -3,171 ps); -61.3 ps on global-route estimates after repair | `scripts/clock_report.tcl` on the final database and the global route of the 40551fb pass (`runs/clock_tree_leaves.rst`) |
+| Setup and hold, new pass | 0 ps | setup -45.8 ps at SS in f1 and f2 (256 endpoints, TNS -3,171 ps); hold -11.0 ps at FF on two SI pins from scan_in[7]; shift hold -86 ps on 37 to 40 orx to core crossing D pins | sign-off command on the final database of the 40551fb pass (`runs/clock_tree_leaves.rst`) |
+| Slew, new pass | 320 ps | 67 pins over at SS, worst 468 ps on the SE pins of the ICG copies | same run |
+| Equivalence, crossings, lvs, new pass | pass | equiv 6 of 6 with the ICG copies, crossings 8 of 8, lvs 7 of 7 | same run |
 | Hold, f1 and f2 | 0 ps | +14.8 ps (SS), +5.1 ps (FF), with the scan-hop file | `scripts/clock_report.tcl` on the c4c651a final database (`runs/scan_leg_pass.rst`) |
 | Setup and hold, shift | 0 ps | hold at `ref_clk_out`: passes at SS, -5.5 ps (TT), -22.9 ps (FF); every other shift path passes | whole sign-off run on the c4c651a final database |
 | `ref_clk_out` hold in shift, new pass | 0 ps | -0.4, -7.7 and -13.1 ps (SS, TT, FF) without a leg buffer, so the stage put in 3 BUFx2; not yet measured after them | clock tree stage of the 40551fb pass, placement estimates |
@@ -75,9 +78,8 @@ Closed:
   lockup latch's scan hop is bounded by its launching period with no hold
   check, from its launching clock to exactly the SI pins that it drives
   (`constraints/vitreous_dpd_scan_hops.sdc`), and the sign-off exceptions
-  check passes on it. Scan capture is no timed mode, so the implementation
-  repairs no hold into chained D pins on scan_clk
-  (`constraints/vitreous_dpd_scan_capture.sdc`).
+  check passes on it. Shift mode times the D pins on scan_clk too, so
+  scan capture hold is closed with shift.
 - Clock trees designed from their sinks: core_clk and scan_clk enter on the
   top edge above the centroid of the core_clk flops, every register has a
   leaf driver beside it (a copy of its clock gate or a clock buffer), and
@@ -104,8 +106,14 @@ Closed:
 Open (`signoff/pending` has a row for each miss of the last sign-off run):
 
 - Setup at the slow corner: -28.4 ps extracted on the c4c651a database, and
-  -45.8 ps on the project's extraction of the new pass (-61.3 ps on its
-  global-route estimates). The worst class is still the boundary units' product
+  -45.8 ps in the sign-off command on the new pass (-61.3 ps on its
+  global-route estimates).
+- On the new pass, shift hold misses on the orx to core crossing D pins by
+  up to 86 ps, because the flow had stopped repairing D-pin hold on
+  scan_clk for scan capture; shift mode times those pins too, so that
+  change is undone and the next clock tree run repairs them again. The SE
+  pins of the ICG copies see up to 468 ps of slew, and two SI pins fed from
+  scan_in[7] miss hold by 11 ps at the fast corner. The worst class is still the boundary units' product
   registers (a product register, its operand mux and a 19 by 19 multiplier
   in one cycle), with the rotation cells' products, two basis partial sums,
   the stream transmitter's output data and the ref_clk mux enables behind
