@@ -83,6 +83,7 @@ SIGNOFF := signoff run signoff/vitreous_dpd.toml
 UNITS   := array basis back_substitution capture control
 
 .PHONY: model-test unit-tests bench function sim-rtl ci signoff model
+.PHONY: mux-gating mux-gating-bad
 
 # Reference model and committed cases
 model-test:
@@ -109,9 +110,33 @@ sim-rtl:
 	bash sim/run_reset_xcheck.sh
 	bash sim/run_mode_switch.sh
 
+# Gating checks of the ref_clk mux at SS and FF, on the final database and
+# the sign-off SPEFs or on ODB=... with SPEF_SS=... and SPEF_FF=...
+mux-gating:
+	GATING_ODB=$(or $(ODB),build/final/$(DESIGN).odb) \
+	    GATING_SPEF_SS=$(or $(SPEF_SS),build/signoff/$(DESIGN)/parasitics/SS.spef) \
+	    GATING_SPEF_FF=$(or $(SPEF_FF),build/signoff/$(DESIGN)/parasitics/FF.spef) \
+	    $(OPENROAD) scripts/check_mux_gating.tcl
+
+# The same check on a mux whose select moves on the rising edge. It must
+# fail on negative slack and on nothing else.
+MUX_CASE := tests/cases/mux_gating/rising_select
+mux-gating-bad:
+	@echo "mux-gating-bad: checking $(MUX_CASE).v, which must fail"
+	@output=$$(GATING_NETLIST=$(MUX_CASE).v GATING_SDC=$(MUX_CASE).sdc \
+	        $(OPENROAD) scripts/check_mux_gating.tcl 2>&1); status=$$?; \
+	    echo "$$output" | grep '^check_mux_gating:'; \
+	    if [ $$status -eq 0 ]; then \
+	        echo "mux-gating-bad: FAIL, the check passed the rising-edge select"; exit 1; \
+	    fi; \
+	    if ! echo "$$output" | grep -q -E '^check_mux_gating: FAIL, [1-9][0-9]* of [0-9]+ gating checks negative, 0 other faults$$'; then \
+	        echo "mux-gating-bad: FAIL, the check failed for another reason than slack"; exit 1; \
+	    fi; \
+	    echo "mux-gating-bad: PASS, the check failed on negative slack"
+
 # Every stage to GDS, then the sign-off command and the block's own checks
 signoff: final
 	bash scripts/signoff.sh
 
 # Everything that CI runs
-ci: model-test unit-tests function sim-rtl ci-flow
+ci: model-test unit-tests function sim-rtl mux-gating-bad ci-flow

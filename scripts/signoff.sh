@@ -60,6 +60,11 @@ run_check floorplan env CHECK_ODB=$final.odb CHECK_STAGE=final openroad -no_init
 run_check hop_exceptions env HOP_ODB=$final.odb openroad -no_init -exit scripts/check_hop_exceptions.tcl
 wait
 
+# Time the ref_clk mux gates on the SPEFs of this sign-off run, which the
+# command writes only after it has emptied its folder
+start_check mux_gating env GATING_ODB=$final.odb openroad -no_init -exit scripts/check_mux_gating.tcl
+wait
+
 # Take the command's verdict, since SIGNOFF OPEN also exits 0
 verdict=$(grep -h -o -E "SIGNOFF [A-Z]+" "$out/signoff.log" | tail -n 1)
 if [ "$verdict" != "SIGNOFF PASS" ]; then
@@ -68,16 +73,16 @@ fi
 
 # Summarize
 failed=0
-for name in signoff mode_switch scan_shift reset_xcheck clock_report vt_share floorplan hop_exceptions; do
+for name in signoff mode_switch scan_shift reset_xcheck clock_report vt_share floorplan hop_exceptions mux_gating; do
     status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL (no status)")
     echo "$name $status" >> "$out/summary.txt"
     [ "$status" = PASS ] || failed=$((failed + 1))
 done
-grep -h -E "^(clock_report|vt_share|check_floorplan|check_hop_exceptions|scan_shift|reset_xcheck|mode_switch):" \
+grep -h -E "^(clock_report|vt_share|check_floorplan|check_hop_exceptions|check_mux_gating|scan_shift|reset_xcheck|mode_switch):" \
     "$out"/*.log | grep -v started > "$out/figures.txt" || true
 cat "$out/summary.txt"
 if [ $failed -gt 0 ]; then
-    echo "signoff: $failed of 8 failed, see $out"
+    echo "signoff: $failed of 9 failed, see $out"
     exit 1
 fi
-echo "signoff: all 8 passed"
+echo "signoff: all 9 passed"
