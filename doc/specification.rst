@@ -208,6 +208,17 @@ beside the ``core_clk`` test mux, whose wire to the counter is repeated every
 60 um. A glitch-free mux selects a leg. Its leg enables are registered on the
 falling edge of ``core_clk`` and change only while the counter is zero, when
 both legs are low, so no phase is ever shorter than one ``core_clk`` period.
+Two checks show this. The zero-delay mode-switch netlist simulation switches
+ten times each way and checks every phase and the bit-exact capture after
+each switch. ``make mux-gating`` (``scripts/check_mux_gating.tcl``) then
+times each product term of the mux gate with the delays of the routed
+database, as a data check between the divider leg and its enable, for f1 and
+f2 at SS and FF with extracted parasitics, one session for each. Each enable
+must settle before the next rising edge of ``core_clk``, on which a leg can
+rise, and must not move before its leg has fallen. The check relies on the
+RTL moving the enables only while both legs are low, and it does not measure
+the width of a ``ref_clk`` phase, so duty-cycle distortion through the legs
+and the gate is not checked.
 A test mux follows, and the ``ref_clk`` tree drives the reference registers
 at the bottom edge and the ``ref_clk_out`` port. Because the transmit
 datapath clocks its tap and select registers with ``ref_clk_out``, the tap
@@ -222,7 +233,10 @@ sit at the same depth. A macro clock pin has a leaf of its own. Above the
 leaves, each tree is a trunk from its test mux to the middle of its leaves,
 then levels of SLVT buffers with at most eight loads each, every buffer at
 the middle of its loads. The scan stitch stage builds the leaves, and the
-clock tree stage builds the levels and the trunk.
+clock tree stage builds the levels and the trunk. The branches below the
+``core_clk`` trunk end stand 29 to 132 um from it, so the stage pads each
+branch that the clock reaches more than 8 ps before the latest one with an
+SLVT BUFx4 ahead of its top buffer, on placement estimates.
 
 .. list-table:: Clock trees
    :header-rows: 1
@@ -338,7 +352,8 @@ receiver change rate. Captures wait until software writes OBS_OFFSET again.
 Scan
 ----
 
-Scan uses eight chains of SDFHx1 flip-flops, stitched after placement. The
+Scan uses eight chains of SDFH flip-flops (SDFHx1, or SDFHx2 and SDFHx4
+where a flip-flop drives a heavy load), stitched after placement. The
 die is cut into eight vertical strips of equal flip-flop count, and each
 chain runs through its strip leaf by leaf, so that most scan hops join two
 flip-flops under one clock leaf driver and need no hold buffer. The flow
@@ -346,11 +361,16 @@ repairs hold with 15 ps of margin over the 10 ps uncertainty, and with 3 ps
 on those hops, whose launch and capture share every clock cell. The frozen RTL has 15,482 flip-flops, so each chain holds 1,935 or
 1,936 of them (chain file of ``make final`` at commit c4c651a), and a
 shift through the longest chain takes 1,936 ``scan_clk`` cycles. A lockup
-latch is placed where a chain passes from one clock tree to another. No chain
-ends on the first stage of a synchronizer. In
-shift mode ``test_mode`` and ``scan_en`` are high and ``scan_clk`` reaches
-every register through the test muxes. Clock gates are LVT ICG cells behind
-``dpd_clock_gate``, with their test enable on ``scan_en``.
+latch is placed where a chain passes from one clock tree to another. Every
+chain ends on a flip-flop that a reset clears, so that ``scan_out`` is known
+once a reset is over. The flow takes a flip-flop as cleared when the gate
+that drives its D pin has an input on the reset tree of ``core_reset``,
+``ref_reset`` or the orx_clk reset synchronizer. No chain ends on the first
+stage of a synchronizer. In shift mode ``test_mode`` and ``scan_en`` are high
+and ``scan_clk`` reaches every register through the test muxes. Each clock
+gate of ``dpd_clock_gate`` is copied at layout into SLVT ICGx4 leaf gates of
+at most 20 flip-flops, with the same enable and with their test enable on
+``scan_en``, which reaches them through one buffer for every 12 gates.
 
 Arithmetic
 ----------

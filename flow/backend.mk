@@ -13,12 +13,12 @@ scan_stitch: detail_place
 
 clock_tree: scan_stitch
 	$(STAGE) clock_tree build/clock_tree/$(DESIGN).odb \
-	    "flow/clock_tree.tcl flow/hold_repair.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/scan_stitch/$(DESIGN).odb" \
+	    "flow/clock_tree.tcl flow/hold_repair.tcl flow/size_flops.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/scan_stitch/$(DESIGN).odb" \
 	    $(OPENROAD) flow/clock_tree.tcl
 
 global_route: clock_tree
 	$(STAGE) global_route build/global_route/$(DESIGN).odb \
-	    "flow/global_route.tcl flow/hold_repair.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/clock_tree/$(DESIGN).odb" \
+	    "flow/global_route.tcl flow/hold_repair.tcl flow/size_flops.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/clock_tree/$(DESIGN).odb" \
 	    $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route

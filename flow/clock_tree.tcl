@@ -34,6 +34,69 @@ proc add_leg_buffers {tree count} {
     return [expr {$first + $count}]
 }
 
+# Mean rise arrival, in ps, at the inputs that a tree buffer drives
+proc branch_arrival {name} {
+    set net [get_nets -of_objects [get_pins $name/Y]]
+    set pins [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $pins] == 0} {
+        error "$name drives no input"
+    }
+    set sum 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "no arrival at [get_full_name $pin]: $arrival"
+        }
+        set sum [expr {$sum + $arrival}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Pad the branches below a tree's trunk end to its latest branch, one SLVT
+# BUFx4 per early branch and round, with parasitics estimated each round
+proc balance_trunk_branches {tree tolerance rounds} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set trunk_end [$block findInst clock_${tree}_trunk_end]
+    set tops {}
+    foreach iterm [[[$trunk_end findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend tops [[$iterm getInst] getName]
+        }
+    }
+    set pads 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set arrivals [dict create]
+        foreach top $tops {
+            dict set arrivals $top [branch_arrival $top]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set line [join [lmap top $tops {format "%s %.1f" $top [dict get $arrivals $top]}] ", "]
+        puts "clock tree: $tree branch arrivals, round $round: $line ps"
+        set padded 0
+        foreach top $tops {
+            if {$latest - [dict get $arrivals $top] <= $tolerance} continue
+            set inst [$block findInst $top]
+            set input [$inst findITerm A]
+            set net [$input getNet]
+            set pad [odb::dbInst_create $block $master clock_${tree}_balance_$pads]
+            set output [odb::dbNet_create $block clock_${tree}_balance_${pads}_net]
+            $output setSigType CLOCK
+            [$pad findITerm A] connect $net
+            [$pad findITerm Y] connect $output
+            $input disconnect
+            $input connect $output
+            $pad setLocation {*}[$inst getLocation]
+            $pad setPlacementStatus PLACED
+            incr pads
+            incr padded
+        }
+        if {$padded == 0} break
+        estimate_parasitics -placement
+    }
+    puts "clock tree: $tree branches padded with $pads buffers"
+}
+
 # Measure the output hold of ref_clk_out in shift at one corner, in a
 # session of its own, as sign-off times it against the mean scan_clk arrival
 if {[info exists ::env(CLOCK_TREE_SHIFT)]} {
@@ -74,6 +137,19 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     detailed_placement
     estimate_parasitics -placement
 
+    # Balance the core_clk branches below the trunk end. The trunk ends at
+    # the middle of the leaves, so the top-level buffers stand 29 to 132 um
+    # from it: on the 40551fb final database (extracted, slow corner) the
+    # clock reached the second-level buffers between 161 and 205 ps by
+    # branch, which is most of the 85.7 ps of core_clk skew, and the worst
+    # setup path was launched on the latest branch and captured on the
+    # earliest. Each branch whose mean arrival at the buffers it drives is
+    # more than 8 ps ahead of the latest branch gets one SLVT BUFx4 ahead of
+    # its top buffer, beside it, per round, until none is.
+    balance_trunk_branches core 8.0 8
+    detailed_placement
+    estimate_parasitics -placement
+
     # Lengthen the ref_clk scan leg by what the shift sessions asked for
     set extra $::env(CLOCK_TREE_LEG_EXTRA)
     if {$extra > 0} {
@@ -88,6 +164,10 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     # sign-off paths started at SDFHx1 operand flops driving 21 fF at 275 ps
     # of slew. It adds no scan flop of its own.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1_* ICG* DFFHQx4*}
+    source $project/flow/size_flops.tcl
+    size_loaded_flops 100.0
+    detailed_placement
+    estimate_parasitics -placement
     # Repair the worst endpoint for at most 100 iterations. At 140,000 cells
     # an iteration takes about 7 s, and the unbounded repair had run 35
     # minutes with the worst slack still near -30 ps.

@@ -298,19 +298,92 @@ proc group_trees {order} {
     return $grouped
 }
 
-# End a chain on its last flop whose synchronous reset overrides its enable
-# ($_SDFF_ or $_SDFFE_, not $_SDFFCE_), so that scan_out is known once the
-# reset is over. A synchronizer's first stage never ends a
-# chain, since its output would reach scan_out, which the crossing checks
-# reject.
+# End a chain on its last flop that a reset clears, so that scan_out is
+# known once the reset is over. The cell name alone does not show a reset:
+# Yosys names a register $_SDFFE_ for any load of a constant, and chain 3 of
+# the 40551fb pass ended on u_array_0.u_sequencer.bs_data[34], whose load of
+# zero comes from bs_accept, not from a reset, so scan_out[3] stayed unknown
+# in the four-state reset simulation. A flop qualifies when its name shows a
+# synchronous reset that overrides its enable ($_SDFF_ or $_SDFFE_, not
+# $_SDFFCE_) and the gate that drives its D pin, through buffers and
+# inverters, has an input on a reset tree: the nets that the reset
+# registers of the clock and reset unit drive through buffers and
+# inverters. A synchronizer's first stage never ends a chain, since its
+# output would reach scan_out, which the crossing checks reject.
+proc single_input_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+        return 0
+    }
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    return [expr {$inputs == 1 && [$inst getFirstOutput] ne "NULL"}]
+}
+
+set reset_roots {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_reset\.(core_reset|ref_reset|u_orx_reset_sync\.u_sync\.sync_1)\$} [$inst getName]]} {
+        lappend reset_roots $inst
+    }
+}
+if {[llength $reset_roots] != 3} {
+    error "expected three reset registers in u_clock_reset, found [llength $reset_roots]"
+}
+set reset_nets [dict create]
+foreach root $reset_roots {
+    set queue [list [[$root findITerm QN] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $reset_nets $net]} continue
+        dict set reset_nets $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [single_input_cell [$iterm getInst]]} {
+                lappend queue [[[$iterm getInst] getFirstOutput] getNet]
+            }
+        }
+    }
+}
+puts "scan: [dict size $reset_nets] nets on the reset trees of [llength $reset_roots] reset registers"
+
+proc cleared_by_reset {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            return 0
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {![single_input_cell $driver]} break
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    if {[[$driver getMaster] isSequential]} {
+        return 0
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::reset_nets [$iterm getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc end_on_reset_flop {order} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set name [[lindex $order $index 0] getName]
-        if {[regexp {\$_SDFFE?_} $name] && ![string match *sync_0* $name]} {
+        set inst [lindex $order $index 0]
+        set name [$inst getName]
+        if {[regexp {\$_SDFFE?_} $name] && ![string match *sync_0* $name] && [cleared_by_reset $inst]} {
             return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
         }
     }
-    error "no flop with a synchronous reset in a chain of [llength $order]"
+    error "no flop cleared by a reset in a chain of [llength $order]"
 }
 
 # Net driven by an output pin, made if the pin has none
@@ -454,6 +527,39 @@ if {[dict size $seen] != $total} {
     error "[expr {$total - [dict size $seen]}] scan flops were left out of the chains"
 }
 puts "scan: traced $total flops from scan_out back to scan_in"
+
+# Give the test enables of the leaf clock gates a buffer for each group of
+# at most 12 gates, beside them. Every copy shares its unit gate's SE net,
+# and repair_design left those nets as they were: in the 40551fb pass one
+# BUFx24 drove 71 SE pins spread over an array, and sign-off read 468 ps of
+# slew at them against 320 ps (67 pins over).
+set enable_group 12
+set enable_master [$database findMaster BUFx4_ASAP7_75t_R]
+set enable_loads [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL"} continue
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/SE is not connected"
+    }
+    dict lappend enable_loads $net [concat [list $iterm] [pin_location $iterm]]
+}
+set enable_buffers 0
+dict for {net items} $enable_loads {
+    if {[llength $items] <= $enable_group} continue
+    foreach group [split_by_location $items $enable_group] {
+        set buffer [odb::dbInst_create $block $enable_master scan_enable_leaf_$enable_buffers]
+        set output [odb::dbNet_create $block scan_enable_leaf_${enable_buffers}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        move_group $group $output
+        lassign [centroid $group] x y
+        place_near $buffer $x $y
+        incr enable_buffers
+    }
+}
+puts "scan: $enable_buffers test enable buffers for the leaf clock gates of [dict size $enable_loads] SE nets"
 
 # Buffer the copied gates' enables
 # The clocks must be known, or repair would buffer the leaf nets as data.
