@@ -18,7 +18,7 @@ clock_tree: scan_stitch
 
 global_route: clock_tree
 	$(STAGE) global_route build/global_route/$(DESIGN).odb \
-	    "flow/global_route.tcl flow/hold_repair.tcl flow/size_flops.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/clock_tree/$(DESIGN).odb" \
+	    "flow/global_route.tcl flow/hold_repair.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/clock_tree/$(DESIGN).odb" \
 	    $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route

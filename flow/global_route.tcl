@@ -40,8 +40,6 @@ report_progress "after routing"
 # extracted.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1_* ICG* DFFHQx4*}
 set_placement_padding -global -left 0 -right 0
-source $project/flow/size_flops.tcl
-size_loaded_flops 100.0
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
