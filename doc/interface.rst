@@ -7,7 +7,7 @@ the input stream, and the block answers with read responses, error packets,
 capture status packets and coefficient packets on the output stream. This page
 gives every port, packet, register and ordering rule that you need to drive the
 block or to verify it. The arithmetic that turns a capture into coefficients is
-given in the specification (``doc/specification.rst``, section Arithmetic).
+given in *Vitreous-DPD specification*, section Arithmetic.
 
 Ports
 -----
@@ -415,10 +415,12 @@ Resets
        observation index, and the OBS_OFFSET valid bit. A sampling capture
        fails with code 4. Nothing else changes.
 
-Both resets are sampled by two flip-flops of the domain that they clear, on
-both edges, so every reset takes effect and ends on a clock edge of that
-domain. ``core_clk`` must run during a core reset, and ``orx_clk`` during an
-observation reset.
+Both resets are synchronized by two flip-flops on the rising edge of the
+domain that they clear, so every reset takes effect and ends on a clock edge
+of that domain. ``core_clk`` must run during a core reset, and ``orx_clk``
+during an observation reset. ``orx_clk`` must also run during a core reset,
+because the core reset reaches the observation FIFO's write side through a
+synchronizer on ``orx_clk``.
 
 The core reset is in effect from the third rising edge of ``core_clk`` at
 which ``core_rst_n`` is sampled low to the third rising edge at which it is
