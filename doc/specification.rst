@@ -334,7 +334,8 @@ Resets and mode changes
 -----------------------
 
 ``core_rst_n`` and ``orx_rst_n`` are sampled by two flip-flops of their own
-domain on both edges, so a reset takes effect and ends on a clock edge. An
+domain, on assertion and on release alike, so a reset takes effect and ends
+on a rising clock edge. An
 asynchronous assertion would otherwise reach the clock divider and the stream
 handshakes between clock edges, where it could cut a ``ref_clk`` phase or
 drop ``s_axis_tready`` while the fabric samples it. Every other register uses a

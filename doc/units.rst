@@ -106,7 +106,7 @@ Clocks and resets
    * - ``orx_clock``
      - ``orx_clk`` behind its test mux
    * - ``core_reset``
-     - Core reset, synchronized on both edges to ``core_clock``
+     - Core reset, synchronized to ``core_clock`` on assertion and release
    * - ``ref_reset``
      - ``core_reset`` held eight ``core_clock`` cycles longer, used as a
        synchronous reset on ``ref_clock``
