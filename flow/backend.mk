@@ -69,8 +69,15 @@ hold-buffers:
 report-layout:
 	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=$(or $(STAGE_NAME),final) $(OPENROAD) flow/report_layout.tcl
 
-# Hand-off views: SPEF, LEF, Liberty by mode and corner, netlist, GDS, SDC
+# Hand-off views of the final database: GDS, LEF, netlists with and without
+# supplies, SPEF and Liberty of f1 and f2 at each corner, SDC of every mode.
+# The checksum list is written last.
 views: final
-	$(STAGE) views build/views/$(DESIGN)_f2_fast.lib \
-	    "flow/views.tcl $(COMMON) constraints/vitreous_dpd_f1.sdc constraints/vitreous_dpd_f2.sdc constraints/vitreous_dpd_shift.sdc $(SCAN_SDC) build/final/$(DESIGN).gds" \
+	$(STAGE) views build/views/$(DESIGN).sha256 \
+	    "flow/views.tcl $(COMMON) constraints/vitreous_dpd_f1.sdc constraints/vitreous_dpd_f2.sdc constraints/vitreous_dpd_shift.sdc $(SCAN_SDC) /opt/signoff/sdc.tcl build/final/$(DESIGN).odb build/final/$(DESIGN).gds" \
 	    $(OPENROAD) flow/views.tcl
+
+# Read every view back against its source, of build/views or VIEWS_DIR=...
+.PHONY: check-views
+check-views:
+	VIEWS_ODB=$(or $(ODB),build/final/$(DESIGN).odb) $(OPENROAD) scripts/check_views.tcl
