@@ -18,10 +18,12 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # Create the divided clock on the glitch-free mux gate, with the divider's
 # own clock pin as its source, so that the latency is traced through the
 # divide-by-2 flop alone and not through the mux's enable flops.
+# The pattern matches the flop's name with or without escaped brackets,
+# since a netlist read by OpenSTA names it with plain ones.
 set ref_period [expr {2 * $core_period}]
 set ref_gate [get_pins u_clock_reset.u_mux.u_gate/Y]
 create_generated_clock -name ref_clk -divide_by 2 -master_clock core_clk \
-    -source [get_pins {u_clock_reset.u_divider.count?0?*/CLK}] $ref_gate
+    -source [get_pins -regexp {u_clock_reset\.u_divider\.count\\?\[0\\?\].*/CLK}] $ref_gate
 set_clock_uncertainty -setup [expr {0.03 * $ref_period}] [get_clocks ref_clk]
 set_clock_uncertainty -hold 10 [get_clocks ref_clk]
 
