@@ -182,7 +182,8 @@ The test command, which CI runs, is:
 It runs the reference model's self-test, every unit test, the sign-off
 command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`),
 the four-state reset simulation and the mode-switch simulation on RTL, the
-flow from synthesis through global placement with its constraint, macro and
+ref_clk mux gating check on a mux with a rising-edge select (which must
+fail), the flow from synthesis through global placement with its constraint, macro and
 supply checks, `signoff run --early` on the placed database, and the
 floorplan and scan target check. `make place` builds through detailed
 placement and `make report-place` writes the placed timing by mode. Every
@@ -198,21 +199,29 @@ insertion and skew by domain, mode, corner and gate group
 (`scripts/clock_report.tcl`), the SLVT share (`scripts/vt_share.tcl`), the
 utilization of the L (`scripts/check_floorplan.tcl`) and the coverage of the
 scan-hop exceptions (`scripts/check_hop_exceptions.tcl`, `make
-hop-exceptions`). Each writes its log and status to `build/signoff_checks/`,
+hop-exceptions`), and the gating checks of the ref_clk mux with extracted
+delays at SS and FF (`scripts/check_mux_gating.tcl`, `make mux-gating`),
+which read the command's SPEFs and so run after it. Each writes its log and
+status to `build/signoff_checks/`,
 and the script fails unless all pass and the command says SIGNOFF PASS. The
 scan shift and mode-switch netlist runs build in Verilator and fall back to
 Icarus. `make hold-buffers` counts the hold buffers of a database by the pin
 that each chain of them ends on. `make eco_repair` repairs the routed
 database on extracted wires and `make eco` routes the nets that it opened
 (`runs/eco_route.rst`); neither is yet a step of `make final`. `make
-report-layout` draws the routed layout, and `make views` writes the hand-off
-views to `build/views/`.
+report-layout` draws the routed layout. `make views` writes the hand-off
+views to `build/views/`: the GDS, an abstract LEF with the L on M1 to M7,
+the netlist with and without supply pins, SPEF at SS, TT and FF, Liberty of
+f1 and f2 at each corner (one session a corner) and the SDC of f1, f2 and
+shift. `make check-views` reads them back against the database and the
+sign-off run. `doc/integration.rst` tells you how to place and connect the
+block, and `scripts/pin_table.tcl` writes its pin table.
 
 ## Repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | Specification, interface, unit boundaries, design review |
+| `doc/` | Specification, interface, integration notes, unit boundaries, design review |
 | `rtl/` | The RTL, one module per file |
 | `models/` | Simulation model of the two-port macro |
 | `model/` | Bit-exact reference model in Python and the case generator |
