@@ -42,3 +42,7 @@ ECO routing part in a session of its own on the eco_repair database (stopped: wh
 clock trees built from their sinks (40551fb),clock tree,impl both corners placement parasitics,-17.9,-668.2,14.3,not routed,not routed,24914,,clock_tree_leaves.rst
 global route of the 40551fb pass (clock trees from their sinks),global route,impl both corners global-route parasitics,-61.3,-14234.4,14.9,0,not routed,24956,,clock_tree_leaves.rst
 detailed route and final of the 40551fb pass,GDS,f1 slow extracted (project's extraction),-45.8,-3171.4,"26.6 (SS), 6.2 (FF)",0,0 router violations,,148776,clock_tree_leaves.rst
+clock tree of the 77bc4db pass (balanced branches and sized flops),clock tree,impl both corners placement parasitics,-19.1,-810.9,6.7,not routed,not routed,24645,,balanced_tree_pass.rst
+global route of the 77bc4db pass (af444d5),global route,impl both corners global-route parasitics,-65.2,-10986.1,6.6,0,not routed,24677,,balanced_tree_pass.rst
+detailed route and final of the 77bc4db pass,GDS,f1 slow extracted (project's extraction),-33.4,-1293.0,"10.2 (SS), -7.1 (FF)",0,0 router violations,,144840,balanced_tree_pass.rst
+sign-off command on the 77bc4db final database,GDS,f1 and f2 slow extracted (sign-off),-33.4,-1293,"-13.0 (FF, one SI pin)",0,,,144840,balanced_tree_pass.rst

@@ -367,3 +367,47 @@ took 1,212 s against 1,895 s. The stages from the floorplan to the final
 database took 12,937 s (3 h 36 min). On the final netlist the scan shift
 run took 335 s and the mode-switch run 499 s in Verilator; the sign-off
 command did not run on this pass.
+
+Pass of 77bc4db
+---------------
+
+The pass of commit 77bc4db (global route at af444d5) ran from the scan
+stitch, with the balanced core_clk branches, the flop sizing in the clock
+tree stage and hold repair by path class (``runs/balanced_tree_pass.rst``).
+Times are those that ``flow/stage.sh`` printed in the make output under
+``logs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 40551fb pass
+     - 77bc4db pass
+   * - Scan stitch
+     - 106 s
+     - 83 s
+   * - Clock tree (4 threads)
+     - 2,657 s
+     - 1,927 s
+   * - Global route (4 threads)
+     - 3,718 s
+     - 3,136 s (a first run stopped at the flop sizing, EST-0104)
+   * - Detailed route (12 threads)
+     - 4,258 s, peak 20.7 GB
+     - 3,274 s, peak 20.7 GB
+   * - Final
+     - 108 s
+     - 66 s
+   * - Scan shift, Verilator
+     - 335 s
+     - 297 s
+   * - Mode switch, Verilator
+     - 499 s
+     - 525 s (netlist)
+   * - Reset simulation, Icarus
+     -
+     - 57 s (netlist)
+
+The clock tree stage is shorter because hold repair by path class inserted
+4,874 buffers where the single 15 ps margin inserted 8,888, and the
+detailed route follows the smaller netlist (144,840 cells against 148,776).
