@@ -15,7 +15,7 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 322.70 um, H 161.35 um, bounding box 52,068 um2, within the outline goal of
 52,000 to 52,100 um2). The latest pass ran `make final` from the scan stitch
 at commit 77bc4db (global route at af444d5) and `make signoff` on its final
-database (`runs/balanced_tree_pass.rst`). The sign-off command had passed 12 checks on that database when these figures were taken (lock, size, design, structure, bench, coverage, placement, grid, crossings, lvs, parasitics, corners) and left two open, slack and electrical; the rest of its checks had not ended. The project's own checks all pass on it. A whole
+database (`runs/balanced_tree_pass.rst`). The sign-off command had passed 13 checks on that database when these figures were taken (lock, size, design, structure, bench, coverage, placement, grid, crossings, lvs, parasitics, corners, rtl) and left two open, slack and electrical; the rest of its checks had not ended. The project's own checks all pass on it. A whole
 `make signoff` from a clean checkout has not been run. Every figure through
 the SRAMs rests on their typical-only Liberty and is an estimate.
 
@@ -36,12 +36,13 @@ database of the 77bc4db pass: the sign-off command's run on it
 | Scan shift through every chain | all 8 | 8 of 8 (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` on the final netlist, 77bc4db pass, Verilator 297 s |
 | No unknown control output after reset | none | 14 of 14 | `sim/run_reset_xcheck.sh`, same netlist |
 | Mode switching, shortest ref_clk phase | 1,017 ps | 22 of 22, no phase under 1,017.25 ps, next capture bit-exact (zero-delay cells) | `sim/run_mode_switch.sh`, same netlist, Verilator 525 s |
-| Mux select against both divided clocks, SS and FF | 0 ps | worst setup 251.7 ps, worst hold 590.3 ps over 8 gating checks | `make mux-gating` on the final database of the 40551fb pass (not yet run on the 77bc4db pass) |
+| Mux select against both divided clocks, SS and FF | 0 ps | worst setup 267.4 ps, worst hold 576.5 ps over 8 gating checks in f1 and f2 | `make mux-gating` on the 77bc4db final database and the sign-off SPEFs |
+| Hand-off views read back | all pass | 4 faults: the f1 and f2 models at TT and FF pass the `scan_in[7]` hold that sign-off misses (12.8 ps in the wrapper against -13.0 ps at FF); LEF pins, SPEF, netlists (139,576 equivalence cells proven) and the SDC of every mode read back clean | `make check-views` on the views of the 77bc4db database |
 | SLVT share | 25% | 24.0% of 144,840 cells | `scripts/vt_share.tcl`, 77bc4db pass |
 | Floorplan and scan targets | pass | pass | `scripts/check_floorplan.tcl`, 77bc4db pass |
 | Timing exceptions | written reason, real paths | 16 commands for 8 lockup latches each cover paths in f1 and f2; the sign-off exceptions check passed 3 of 3 on the 40551fb database | `scripts/check_hop_exceptions.tcl`, 77bc4db pass |
 | Hold buffers | | 5,007 after global route, 933 on scan hops (9,061 and 5,446 in the 40551fb pass) | `scripts/hold_buffers.tcl`, 77bc4db pass |
-| Equivalence, rtl, gatesim | pass | not yet known for the 77bc4db pass; equiv 6 of 6 and gatesim 24 of 24 on the 40551fb database | sign-off command, 40551fb pass (`runs/clock_tree_leaves.rst`) |
+| Equivalence, rtl, gatesim | pass | rtl 7 of 7 on the 77bc4db database; equiv and gatesim not yet known there (6 of 6 and 24 of 24 on the 40551fb database, `runs/clock_tree_leaves.rst`) | sign-off command |
 | drc, routing, power, IR drop | pass | not yet known for the 77bc4db pass; on the c4c651a database drc 3 of 3, routing 0 violations, IR drop 1.487% (VDD) and 1.519% (VSS) against 3% | whole sign-off run on the c4c651a final database (`runs/scan_leg_pass.rst`) |
 | Power at TT on the workload | | 114.5 mW (macros 66.4 mW, clock 15.4 mW, leakage 1.6 mW) | same run |
 | Utilization of the L, final | | 58.4% (cells 19,224 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the c4c651a final database |
@@ -103,13 +104,13 @@ Open (`signoff/pending` has a row for each miss):
 - The post-route ECO does not yet route end to end (`runs/eco_route.rst`);
   it is not ahead of `final`.
 - The sign-off command's run on the 77bc4db database had not ended its
-  equiv, rtl, gatesim, drc, routing, antenna, power, IR drop, clocks, sdc,
+  equiv, gatesim, drc, routing, antenna, power, IR drop, clocks, sdc,
   constrained, exceptions and the remaining checks when these figures were
   taken.
-- Hand-off views: `make views` wrote them from the 77bc4db database, and
-  `make check-views` reads them back (see `runs/balanced_tree_pass.rst`).
-  The Liberty models carry no on-chip variation, so the fast models pass
-  the `scan_in` hold that sign-off misses, and the hand-off SDC sources the
+- Hand-off views: `make views` wrote them from the 77bc4db database in
+  1,793 s, and `make check-views` fails with 4 faults. The Liberty models
+  carry no on-chip variation, so the TT and FF models pass the `scan_in[7]`
+  hold that sign-off misses, and the hand-off SDC sources the
   sign-off command's `sdc.tcl` by its absolute path, which an integrator
   does not have. The views are not committed, since the database is not
   signed off.
