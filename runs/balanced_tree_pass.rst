@@ -189,10 +189,9 @@ Sign-off command on the final database
 ---------------------------------------
 
 ``make signoff`` started the sign-off command at 21:05. These results were
-in when this record was written (4,331 s into the run); equiv, rtl,
-gatesim, macros, mutants, drc, constrained, exceptions, clocks, sdc,
-routing, antenna, power, IR drop, rebuilt, levels, goals, faults and record
-had not ended, and are not known for this database.
+in when this record was written (6,022 s into the run); routing, antenna,
+power, IR drop, rebuilt, levels, goals, faults and record had not ended,
+and are not known for this database.
 
 .. code-block:: text
 
@@ -207,6 +206,16 @@ had not ended, and are not known for this database.
          fail hold/f1/FF: -0.012975 ns (at least 0), scan_in[7] to u_array_1.g_cell[0].u_cell.accumulator_b[9]$_DFFE_PP_/SI; 1 of 33050 endpoints miss
          fail hold/shift/FF: -0.016083 ns (at least 0), scan_in[7] to u_array_1.g_cell[0].u_cell.accumulator_b[9]$_DFFE_PP_/SI; 1 of 33063 endpoints miss
    PASS  corners      14 of 14 items passed, 4331 s
+   PASS  rtl          7 of 7 items passed, 5136 s
+   PASS  equiv        6 of 6 items passed, 5422 s
+   PASS  macros       15 of 15 items passed, 5445 s
+   PASS  gatesim      24 of 24 items passed, 5448 s
+   PASS  mutants      2 of 2 items passed, 5578 s
+   PASS  drc          3 of 3 items passed, 5769 s
+   PASS  constrained  26 of 26 items passed, 6021 s
+   PASS  clocks       27 of 27 items passed, 6021 s
+   PASS  exceptions   3 of 3 items passed, 6022 s
+   PASS  sdc          31 of 31 items passed, 6022 s
 
 F2 reads as f1. Hold on the same pin also misses at TT (-5.4 ps in f1 and
 f2, -10.5 ps in shift) and at SS in shift (-5.0 ps).
@@ -261,3 +270,22 @@ Not checked
 - The clock tree stage log of this run was overwritten by a rerun that was
   stopped at once (a comment change in ``flow/size_flops.tcl`` had changed
   its input hash); the lines above were kept from the log before that.
+
+Hand-off views and mux gating
+-----------------------------
+
+``make views`` wrote the views of this database in 1,793 s, and ``make
+mux-gating`` passed 8 of 8 gating checks (worst setup 267.4 ps at SS, worst
+hold 576.5 ps at FF). ``make check-views`` read them back:
+
+.. code-block:: text
+
+   check_views: lef: 260 pins equal the database in name, direction, layer, edge and location; supply pins on M7; obstructions are the L on M1 to M7 (6 s)
+   check_views: equivalence_final: ... Of those cells 139576 are proven and 0 are unproven.
+   check_views: constraints: f1 reads on vitreous_dpd.v with clocks core_clk orx_clk ref_clk ref_clk_out
+   check_views: FAIL vitreous_dpd_f1_FF: scan_in[7] hold misses by -13.0 ps in sign-off and passes in the wrapper (12.8 ps)
+   check_views: FAIL, 4 faults
+
+The four faults are the f1 and f2 models at TT and FF, which carry no
+derates and so pass the hold that sign-off misses.
+
