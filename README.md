@@ -15,7 +15,7 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 322.70 um, H 161.35 um, bounding box 52,068 um2, within the outline goal of
 52,000 to 52,100 um2). The latest pass ran `make final` from the scan stitch
 at commit 77bc4db (global route at af444d5) and `make signoff` on its final
-database (`runs/balanced_tree_pass.rst`). The sign-off command had passed 22 checks on that database when these figures were taken (lock, size, design, structure, bench, coverage, placement, grid, crossings, lvs, parasitics, corners, rtl, equiv, macros, gatesim, mutants, drc, constrained, clocks, exceptions, sdc) and left two open, slack and electrical; routing, antenna, power, IR drop, rebuilt, levels, goals, faults and record had not ended. The project's own checks in `make signoff` all pass on it, and the read-back of the hand-off views fails on the timing models' hold (below). A whole
+database (`runs/balanced_tree_pass.rst`). The sign-off command had passed 24 checks on that database when these figures were taken (lock, size, design, structure, bench, coverage, placement, grid, crossings, lvs, parasitics, corners, rtl, equiv, macros, gatesim, mutants, drc, constrained, clocks, exceptions, sdc, power, ir) and left two open, slack and electrical; routing, antenna, rebuilt, levels, goals, faults and record had not ended. The project's own checks in `make signoff` all pass on it, and the read-back of the hand-off views fails on the timing models' hold (below). A whole
 `make signoff` from a clean checkout has not been run. Every figure through
 the SRAMs rests on their typical-only Liberty and is an estimate.
 
@@ -44,7 +44,8 @@ database of the 77bc4db pass: the sign-off command's run on it
 | Hold buffers | | 5,007 after global route, 933 on scan hops (9,061 and 5,446 in the 40551fb pass) | `scripts/hold_buffers.tcl`, 77bc4db pass |
 | Equivalence, rtl, gatesim | pass | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | sign-off command, 77bc4db pass |
 | drc, clocks, exceptions, sdc, constrained, macros, mutants | pass | drc 3 of 3 (113 of 561 windows), clocks 27 of 27, exceptions 3 of 3, sdc 31 of 31, constrained 26 of 26, macros 15 of 15, mutants 2 of 2 | same run |
-| Routing, antenna, power, IR drop | pass | not yet known for the 77bc4db pass; on the c4c651a database routing 0 violations, IR drop 1.487% (VDD) and 1.519% (VSS) against 3% | whole sign-off run on the c4c651a final database (`runs/scan_leg_pass.rst`) |
+| Power and IR drop | pass | power 4 of 4 and ir 2 of 2 pass on the 77bc4db database (its figures not yet read into this table); on the c4c651a database IR drop was 1.487% (VDD) and 1.519% (VSS) against 3% | sign-off command, 77bc4db pass; c4c651a figures from `runs/scan_leg_pass.rst` |
+| Routing and antenna | pass | not yet known for the 77bc4db pass; routing 0 violations on the c4c651a database | whole sign-off run on the c4c651a final database |
 | Power at TT on the workload | | 114.5 mW (macros 66.4 mW, clock 15.4 mW, leakage 1.6 mW) | same run |
 | Utilization of the L, final | | 58.4% (cells 19,224 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the c4c651a final database |
 | Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
@@ -105,8 +106,8 @@ Open (`signoff/pending` has a row for each miss):
 - The post-route ECO does not yet route end to end (`runs/eco_route.rst`);
   it is not ahead of `final`.
 - The sign-off command's run on the 77bc4db database had not ended its
-  routing, antenna, power, IR drop, rebuilt, levels, goals, faults and
-  record checks when these figures were taken.
+  routing, antenna, rebuilt, levels, goals, faults and record checks when
+  these figures were taken.
 - Hand-off views: `make views` wrote them from the 77bc4db database in
   1,793 s, and `make check-views` fails with 4 faults. The Liberty models
   carry no on-chip variation, so the TT and FF models pass the `scan_in[7]`
