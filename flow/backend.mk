@@ -3,7 +3,7 @@
 # Scan hops, read from the clock tree on
 SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
 
-.PHONY: scan_stitch clock_tree global_route detail_route eco_repair eco final views backend
+.PHONY: scan_stitch clock_tree global_route detail_route eco_hold eco_route eco_vt final views backend
 .PHONY: clock-report vt-share hop-exceptions hold-buffers report-layout
 
 scan_stitch: detail_place
@@ -26,23 +26,30 @@ detail_route: global_route
 	    "flow/detail_route.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/global_route/$(DESIGN).odb" \
 	    $(OPENROAD) flow/detail_route.tcl
 
-# Repair on extracted parasitics, then route the touched nets again in a
-# session of its own. Not yet ahead of final: no run has finished routing
-# (runs/eco_route.rst)
-eco_repair: detail_route
-	$(STAGE) eco_repair build/eco_repair/$(DESIGN).odb \
-	    "flow/eco.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/detail_route/$(DESIGN).odb" \
+# Post-route ECO in three sessions: hold buffers on the extracted routed
+# wires and new guides for the changed nets (eco_hold), a detailed route of
+# the block again from the guides (eco_route), then threshold-flavor swaps
+# for setup and slew on that route's own extraction, which keep every wire
+# (eco_vt). runs/eco_route.rst gives the reasons.
+eco_hold: detail_route
+	$(STAGE) eco_hold build/eco_hold/$(DESIGN).odb \
+	    "flow/eco.tcl flow/eco_common.tcl $(COMMON) constraints/vitreous_dpd_shift.sdc build/detail_route/$(DESIGN).odb" \
 	    $(OPENROAD) flow/eco.tcl
 
-eco: eco_repair
-	$(STAGE) eco build/eco/$(DESIGN).odb \
-	    "flow/eco_route.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/eco_repair/$(DESIGN).odb" \
+eco_route: eco_hold
+	$(STAGE) eco_route build/eco_route/$(DESIGN).odb \
+	    "flow/eco_route.tcl $(COMMON) build/eco_hold/$(DESIGN).odb" \
 	    $(OPENROAD) flow/eco_route.tcl
 
+eco_vt: eco_route
+	$(STAGE) eco_vt build/eco_vt/$(DESIGN).odb \
+	    "flow/eco_vt.tcl flow/eco_common.tcl $(COMMON) constraints/vitreous_dpd_f1.sdc $(SCAN_SDC) build/eco_route/$(DESIGN).odb build/eco_route/$(DESIGN).spef" \
+	    $(OPENROAD) flow/eco_vt.tcl
+
 # Fill, the final database, GDS and netlist
-final: detail_route
+final: eco_vt
 	$(STAGE) final build/final/$(DESIGN).gds \
-	    "flow/finish.tcl $(COMMON) build/detail_route/$(DESIGN).odb build/scan/chains.txt" \
+	    "flow/finish.tcl $(COMMON) build/eco_vt/$(DESIGN).odb build/scan/chains.txt" \
 	    $(OPENROAD) flow/finish.tcl
 
 backend: views

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 set_thread_count 4
-open_stage detail_route
+open_stage eco_vt
 set block [ord::get_db_block]
 set final $project/build/final
 file mkdir $final

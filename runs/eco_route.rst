@@ -1,5 +1,55 @@
-ECO routing of the touched nets only
-====================================
+Post-route ECO
+==============
+
+The post-route ECO is three stages between ``detail_route`` and ``final``
+(``flow/backend.mk``). Its first run, on the detailed-route database of the
+77bc4db pass, is recorded in ``runs/eco_pass.rst``.
+
+``eco_hold`` (``flow/eco.tcl``)
+   Extracts the routed wires, reads the scan shift constraints at the fast
+   corner alone, and puts RVT BUFx2 buffers at each endpoint that misses
+   hold, one at a time until it has 8 ps. It opens the incremental global
+   route before the first edit, legalizes the new cells with every other
+   cell locked, ends the incremental global route and then removes the
+   detailed wires of every net, keeping the guides.
+``eco_route`` (``flow/eco_route.tcl``)
+   Routes the whole block again from those guides, as ``detail_route`` does,
+   at 12 threads, and writes the extraction of its own wires.
+``eco_vt`` (``flow/eco_vt.tcl``)
+   Swaps threshold flavors for setup and slew on that extraction in mode F1.
+   The three flavors of each cell have the same footprint, pins and
+   obstructions, so no wire changes and nothing is routed.
+
+Routing the block again rather than only the touched nets follows from the
+probes below: no run of the touched-net router ended clean on this machine,
+while the whole-block route from the guides is the ``detail_route`` stage
+that has ended with no violation in every pass.
+
+Three traps of the timer shaped the stages:
+
+- The kit's clock gates carry clock arcs with the condition
+  ``(ENA) + (!ENA * SE)``. In the shift constraints ``scan_en`` is held at 1,
+  and OpenSTA then passes no rising edge through the gates and leaves every
+  register behind them untimed. A first ``eco_hold`` run read 5.4 ps of worst
+  hold slack where sign-off reads -16.1 ps. The ECO sessions read run-time
+  copies of the sequential Liberty without those conditions
+  (``flow/eco_common.tcl``, under ``build/eco_liberty``).
+- The port budgets count from the register whose clock arrival lies nearest
+  the mean, chosen when the constraints are read. Read before the
+  parasitics, or with both corners loaded, the constraints chose another
+  register than sign-off does. ``eco_hold`` reads them after the
+  extraction with the fast corner alone, and then read the ``scan_in[7]``
+  hold at -16.08 ps, as sign-off does.
+- A path object of the timer does not survive an edit of the netlist: the
+  first ``eco_hold`` run that found a miss stopped with signal 11 when it
+  read a path's slack after inserting a buffer. Both stages now take every
+  path's figures before the first edit.
+
+Earlier form: routing the touched nets only
+-------------------------------------------
+
+The scripts of this form (``flow/eco.tcl`` and ``flow/eco_route.tcl`` as of
+commit 9728887) were replaced by the stages above.
 
 The ECO of the scan-leg pass runs in two sessions. ``make eco_repair``
 (``flow/eco.tcl``) repairs the detailed-route database on its own
@@ -13,7 +63,7 @@ that database and of the detailed-route database of ``make final`` at
 commit c4c651a, 8 threads unless noted, beside other jobs of the project.
 
 How the router chooses its nets
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The router builds its own design from the database at its first call, so a
 fresh session and the session that ran ``global_route -end_incremental``
@@ -27,7 +77,7 @@ track assignment lays a wire along each guide, which the router then adds
 to the net on top of any wire that it already has.
 
 Causes
-------
+~~~~~~
 
 Three things stood in the way.
 
@@ -58,7 +108,7 @@ the detailed-route database with only 20 nets to route, and to 20 GB on
 the ``eco_repair`` database, where it was stopped.
 
 Fix
----
+~~~
 
 ``flow/eco.tcl`` now detaches the router's wire of every net before it
 extracts, gives OpenRCX a copy, and attaches the router's wire again, with
@@ -87,7 +137,7 @@ removes none. A further iteration at that point is a pass over stubborn
 tiles, which covered the whole block in a probe and was stopped at 20 GB.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +213,7 @@ database (155,115 wires restored, none ordered, the wire of ``_055931_``
 unchanged at 144 entries).
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The committed ``flow/eco.tcl`` has not run end to end, nor has ``make
   eco``, so no ECO database has been routed, extracted or timed. The nets
