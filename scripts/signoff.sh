@@ -33,8 +33,14 @@ for file in $final.odb $final.gds $final.v $final.chains build/synth/vitreous_dp
     fi
 done
 
-# Start the long checks first
-start_check signoff signoff run signoff/vitreous_dpd.toml -j "$cores" --out build/signoff/vitreous_dpd
+# Start the long checks first. SIGNOFF_RECORD=1 adds --record, which writes
+# the run's main figures to runs/signoff.csv, for a run after a change that
+# moves them; the file is then committed.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+start_check signoff signoff run signoff/vitreous_dpd.toml -j "$cores" "${record[@]}" --out build/signoff/vitreous_dpd
 # The mode-switch script finds the mux output net in the netlist itself.
 # Each Verilator build gets two cores beside the sign-off command, and a
 # bench that Verilator cannot build runs in Icarus.

@@ -164,7 +164,9 @@ stage writes its database under `build/` and runs again only when the
 content of its inputs changes.
 
 `make signoff` builds every stage to GDS (`build/final/`) and runs
-`scripts/signoff.sh`: the sign-off command with every check in f1, f2 and
+`scripts/signoff.sh` (with `SIGNOFF_RECORD=1`, the sign-off command also
+writes its main figures to `runs/signoff.csv`, after a change that moves
+them): the sign-off command with every check in f1, f2 and
 shift at the slow and fast corners, then the block's own checks on the final
 database and netlist. Those are the scan shift through every chain, the
 four-state reset simulation, the mode-switch netlist simulation, the clock
@@ -179,9 +181,12 @@ status to `build/signoff_checks/`,
 and the script fails unless all pass and the command says SIGNOFF PASS. The
 scan shift and mode-switch netlist runs build in Verilator and fall back to
 Icarus. `make hold-buffers` counts the hold buffers of a database by the pin
-that each chain of them ends on. `make eco_repair` repairs the routed
-database on extracted wires and `make eco` routes the nets that it opened
-(`runs/eco_route.rst`); neither is yet a step of `make final`. `make
+that each chain of them ends on. Between detailed route and `final`, the post-route ECO
+runs in three stages (`runs/eco_route.rst`): `eco_hold` puts hold buffers
+at the endpoints that miss hold in shift at FF on the routed block's
+extraction, `eco_route` routes the block again from the kept guides, and
+`eco_vt` swaps threshold flavors for setup and slew on that route's
+extraction, which changes no wire. `make
 report-layout` draws the routed layout. `make views` writes the hand-off
 views to `build/views/`: the GDS, an abstract LEF with the L on M1 to M7,
 the netlist with and without supply pins, SPEF at SS, TT and FF, Liberty of
