@@ -134,8 +134,10 @@ mux-gating-bad:
 	    fi; \
 	    echo "mux-gating-bad: PASS, the check failed on negative slack"
 
-# Every stage to GDS, then the sign-off command and the block's own checks
-signoff: final
+# Every stage to GDS and the hand-off views, which the sign-off command's
+# rebuilt check compares with views/, then the sign-off command and the
+# block's own checks
+signoff: final views
 	bash scripts/signoff.sh
 
 # Everything that CI runs

@@ -8,6 +8,20 @@ synth = "build/synth/vitreous_dpd.v"
 odb = "build/final/vitreous_dpd.odb"
 gds = "build/final/vitreous_dpd.gds"
 
+# Hand-off views: each committed one equals the one that make views has just
+# built from the final database (views/README.rst)
+[[rebuilt]]
+committed = "views/vitreous_dpd.lef"
+built = "build/views/vitreous_dpd.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 # Modes, main mode first. F1 and F2 read the scan-hop exceptions: with scan_en
 # held at 0 the SI pins are still timed, and without the file four lockup
 # hops missed hold by up to 220 ps (runs/scan_leg_pass.rst).
