@@ -46,3 +46,5 @@ clock tree of the 77bc4db pass (balanced branches and sized flops),clock tree,im
 global route of the 77bc4db pass (af444d5),global route,impl both corners global-route parasitics,-65.2,-10986.1,6.6,0,not routed,24677,,balanced_tree_pass.rst
 detailed route and final of the 77bc4db pass,GDS,f1 slow extracted (project's extraction),-33.4,-1293.0,"10.2 (SS), -7.1 (FF)",0,0 router violations,,144840,balanced_tree_pass.rst
 sign-off command on the 77bc4db final database,GDS,f1 and f2 slow extracted (sign-off),-33.4,-1293,"-13.0 (FF, one SI pin)",0,,,144840,balanced_tree_pass.rst
+ECO stages on the 77bc4db detailed route (eco_vt at 5cd93f6),GDS,f1 slow extracted (project's extraction of the ECO route),7.44,0,"4.03 (FF, f1)",0,0 router violations,,144843,eco_pass.rst
+sign-off command on the ECO final database (make signoff at 1ca9041),GDS,f1 and f2 slow extracted (sign-off),7.4,0,"4.0 (FF, f1 and f2); 1.5 (FF, shift)",0,,,144843,eco_pass.rst

@@ -411,3 +411,41 @@ Times are those that ``flow/stage.sh`` printed in the make output under
 The clock tree stage is shorter because hold repair by path class inserted
 4,874 buffers where the single 15 ps margin inserted 8,888, and the
 detailed route follows the smaller netlist (144,840 cells against 148,776).
+
+Post-route ECO of the 77bc4db pass
+----------------------------------
+
+The ECO stages ran on 2026-12-27 on the detailed-route database of the
+77bc4db pass (``runs/eco_pass.rst``), each with the machine nearly to
+itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - ``eco_hold`` (8 threads)
+     - 270 s
+     - not measured
+   * - ``eco_route`` (12 threads)
+     - 3,638 s, of which the router 2,957 s
+     - 20.9 GB (router's report)
+   * - ``eco_vt`` (8 threads)
+     - 403 s
+     - 4.2 GB (sampled every 10 s)
+   * - ``final`` (4 threads)
+     - 66 s
+     - not measured
+
+The three stages add 4,311 s (1 h 12 min) to a pass. The whole-block route
+of ``eco_route`` is most of it, about as long as ``detail_route`` itself.
+
+The sign-off step of ``make signoff`` at 1ca9041 on the ECO database began
+at 01:34:44. The three netlist simulations ended within 9 min (scan shift
+271 s, reset simulation 60 s, mode switch 522 s, all Verilator but the
+reset run), and the sign-off command ended at 04:43:01, after 11,261 s,
+with ``make views`` (1,819 s), ``make check-views``, a whole CI run and,
+from 04:01, a second sign-off run on the machine. Its ``rtl`` check alone
+took about 3 h, against 85 min in the 77bc4db run. The mux gating check
+followed from 04:43:01.

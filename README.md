@@ -9,50 +9,58 @@ commands and coefficients travel as packets on two 64-bit AXI4-Stream ports.
 The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 (1017.25 ps), with ten SRAM macros on an L-shaped outline.
 
-![Routed design, signal and clock wires over the cells, final database of the 77bc4db pass](runs/final_layout.png)
+![Routed design, signal and clock wires over the cells, final database of the ECO on the 77bc4db pass](runs/final_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 396b706 (outline W
 322.70 um, H 161.35 um, bounding box 52,068 um2, within the outline goal of
-52,000 to 52,100 um2). The latest pass ran `make final` from the scan stitch
-at commit 77bc4db (global route at af444d5) and `make signoff` on its final
-database (`runs/balanced_tree_pass.rst`). The sign-off command had passed 24 checks on that database when these figures were taken (lock, size, design, structure, bench, coverage, placement, grid, crossings, lvs, parasitics, corners, rtl, equiv, macros, gatesim, mutants, drc, constrained, clocks, exceptions, sdc, power, ir) and left two open, slack and electrical; routing, antenna, rebuilt, levels, goals, faults and record had not ended. The project's own checks in `make signoff` all pass on it, and the read-back of the hand-off views fails on the timing models' hold (below). A whole
-`make signoff` from a clean checkout has not been run. Every figure through
-the SRAMs rests on their typical-only Liberty and is an estimate.
+52,000 to 52,100 um2). The latest database is the 77bc4db pass with the
+post-route ECO ahead of `final` (`runs/eco_pass.rst`), built by `make
+signoff` at commit 1ca9041 from stages whose inputs match that commit. On
+it every timing, slew, clock, layout and power check of the sign-off
+command passes, in f1, f2 and shift at SS, TT and FF. The command's `rtl`
+check fails: it finds 2,681 registers whose next state differs from the
+RTL, while `equiv` in the same run proves the final netlist equal to the
+synthesized one, and `rtl` passed before the ECO, which changed no logic
+function. The cause is not found (`signoff/pending`). The slack and
+electrical checks failed only on their own pending rows, which the run found
+stale; those rows are removed, and the views are committed under
+`[[rebuilt]]`, at 93627f7. A second run of the sign-off command on the same
+database at that commit had not ended when this README was written. A
+whole `make signoff` from a clean checkout has not been run. Every figure
+through the SRAMs rests on their typical-only Liberty and is an estimate.
 
 Unless its run column says otherwise, a figure below comes from the final
-database of the 77bc4db pass: the sign-off command's run on it
-(`build/signoff/vitreous_dpd`) or the project's own checks in the same
-`make signoff`.
+database of the ECO on the 77bc4db pass: the sign-off command's run on it
+in `make signoff` at commit 1ca9041 (`build/signoff/vitreous_dpd`), or the
+project's own checks in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, f1 and f2 | 0 ps | -33.4 ps, 127 of 33,063 endpoints (TNS -1,293 ps), the boundary units' product registers | sign-off command, 77bc4db pass (`runs/balanced_tree_pass.rst`) |
-| Hold, f1 and f2 | 0 ps | -13.0 ps (FF) and -5.4 ps (TT) on one SI pin fed from `scan_in[7]`; every other endpoint passes | same run |
-| Setup and hold, shift | 0 ps | hold -16.1 ps (FF), -10.5 ps (TT), -5.0 ps (SS) on the same SI pin; `ref_clk_out` output hold passes | same run |
-| Slew at SS | 320 ps | 2 pins over, worst 329.7 ps (67 pins and 468 ps in the 40551fb pass) | same run |
-| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 321.1 ps (SS) and 221.8 ps (FF), orx_clk 179.0 ps, ref_clk 396.2 ps (f1) and 390.9 ps (f2), extracted | `scripts/clock_report.tcl`, 77bc4db pass |
-| Skew within each domain | 80 ps | core_clk 64.5 ps (SS) and 45.3 ps (FF), ref_clk 12.5 ps, orx_clk 21.3 ps | same script |
-| Router violations | 0 | 0 after six iterations, 3,274 s at 12 threads, 20.7 GB peak | detailed route, 77bc4db pass |
-| Scan shift through every chain | all 8 | 8 of 8 (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` on the final netlist, 77bc4db pass, Verilator 297 s |
-| No unknown control output after reset | none | 14 of 14 | `sim/run_reset_xcheck.sh`, same netlist |
-| Mode switching, shortest ref_clk phase | 1,017 ps | 22 of 22, no phase under 1,017.25 ps, next capture bit-exact (zero-delay cells) | `sim/run_mode_switch.sh`, same netlist, Verilator 525 s |
-| Mux select against both divided clocks, SS and FF | 0 ps | worst setup 267.4 ps, worst hold 576.5 ps over 8 gating checks in f1 and f2 | `make mux-gating` on the 77bc4db final database and the sign-off SPEFs |
-| Hand-off views read back | all pass | 4 faults: the f1 and f2 models at TT and FF pass the `scan_in[7]` hold that sign-off misses (12.8 ps in the wrapper against -13.0 ps at FF); LEF pins, SPEF, netlists (139,576 equivalence cells proven) and the SDC of every mode read back clean | `make check-views` on the views of the 77bc4db database |
-| SLVT share | 25% | 24.0% of 144,840 cells | `scripts/vt_share.tcl`, 77bc4db pass |
-| Floorplan and scan targets | pass | pass | `scripts/check_floorplan.tcl`, 77bc4db pass |
-| Timing exceptions | written reason, real paths | 16 commands for 8 lockup latches each cover paths in f1 and f2; the sign-off exceptions check passed 3 of 3 on the 40551fb database | `scripts/check_hop_exceptions.tcl`, 77bc4db pass |
-| Hold buffers | | 5,007 after global route, 933 on scan hops (9,061 and 5,446 in the 40551fb pass) | `scripts/hold_buffers.tcl`, 77bc4db pass |
-| Equivalence, rtl, gatesim | pass | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | sign-off command, 77bc4db pass |
-| drc, clocks, exceptions, sdc, constrained, macros, mutants | pass | drc 3 of 3 (113 of 561 windows), clocks 27 of 27, exceptions 3 of 3, sdc 31 of 31, constrained 26 of 26, macros 15 of 15, mutants 2 of 2 | same run |
-| Power and IR drop | pass | power 4 of 4 and ir 2 of 2 pass on the 77bc4db database (its figures not yet read into this table); on the c4c651a database IR drop was 1.487% (VDD) and 1.519% (VSS) against 3% | sign-off command, 77bc4db pass; c4c651a figures from `runs/scan_leg_pass.rst` |
-| Routing and antenna | pass | not yet known for the 77bc4db pass; routing 0 violations on the c4c651a database | whole sign-off run on the c4c651a final database |
-| Power at TT on the workload | | 114.5 mW (macros 66.4 mW, clock 15.4 mW, leakage 1.6 mW) | same run |
-| Utilization of the L, final | | 58.4% (cells 19,224 um2 and macros 5,899 um2 in the 43,026 um2 core) | `scripts/check_floorplan.tcl` on the c4c651a final database |
-| Starting utilization of the L | 54% | 53.9% (W 322.70 um, H 161.35 um) | floorplan of first placement |
+| Setup at SS, f1 and f2 | 0 ps | +7.4 ps (worst `u_array_0.u_boundary.phase[0]` to `product_1[36]`); +116.9 ps at TT, +164.4 ps at FF; -33.4 ps on 127 endpoints before the ECO | sign-off command, 1ca9041 (`runs/eco_pass.rst`) |
+| Hold, f1 and f2 | 0 ps | +4.0 ps at FF, +11.1 ps at TT, +21.4 ps at SS | same run |
+| Setup and hold, shift | 0 ps | hold +1.5 ps at FF (`core_rst_n` into its synchronizer), +9.0 ps at TT, +16.9 ps at SS; setup +1,607 ps | same run |
+| Slew at SS | 320 ps | no pin over (2 pins at up to 329.7 ps before the ECO) | same run |
+| Insertion, core_clk and orx_clk / ref_clk | 350 / 420 ps | core_clk 322.0 ps (SS) and 222.7 ps (FF), orx_clk 178.9 ps, ref_clk 398.6 ps (f1) and 392.9 ps (f2), extracted | `scripts/clock_report.tcl`, same `make signoff` |
+| Skew within each domain | 80 ps | core_clk 65.0 ps (SS) and 45.8 ps (FF), ref_clk 12.5 ps, orx_clk 21.3 ps | same script |
+| Router violations | 0 | 0 after the ECO's whole-block route, 3,638 s at 12 threads, 20.9 GB peak | `eco_route` stage |
+| Scan shift through every chain | all 8 | 8 of 8 (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` on the final netlist, Verilator 271 s |
+| No unknown control output after reset | none | 14 of 14 | `sim/run_reset_xcheck.sh`, same netlist, 60 s |
+| Mode switching, shortest ref_clk phase | 1,017 ps | 22 of 22, no phase under 1,017.25 ps, next capture bit-exact (zero-delay cells) | `sim/run_mode_switch.sh`, same netlist, Verilator 522 s |
+| Mux select against both divided clocks, SS and FF | 0 ps | f1: 4 of 4 gating checks pass at SS and FF (worst setup 268.7 ps, worst hold 578.5 ps); f2 had not ended when this was written | `make mux-gating` in the same `make signoff` |
+| Hand-off views read back | all pass | pass: 440 or 441 port slacks of each model held against sign-off, largest difference 79.0 ps (tolerance 120 ps); LEF, SPEF, netlists and the SDC of every mode read back clean | `make check-views` on the views of this database |
+| Committed views equal the rebuilt ones | all | 11 of 11 (sign-off `rebuilt`) | sign-off command at 93627f7 |
+| SLVT share | 25% | 23.4% of 144,843 cells (24.0% before the ECO) | `scripts/vt_share.tcl`, same `make signoff` |
+| Floorplan and scan targets | pass | pass; cells and macros fill 56.9% of the core L | `scripts/check_floorplan.tcl`, same `make signoff` |
+| Timing exceptions | written reason, real paths | 16 commands for 8 lockup latches each cover paths in f1 and f2; the sign-off exceptions check passes | `scripts/check_hop_exceptions.tcl` and the sign-off command |
+| Hold buffers | | 5,010 (5,007 after global route, 3 from the ECO), 933 on scan hops | `scripts/hold_buffers.tcl` on the 77bc4db global route; `eco_hold` |
+| Equivalence, rtl, gatesim | pass | equiv 6 of 6 and gatesim 24 of 24 pass; rtl fails 2 of 6 items (2,681 of 15,498 registers and 32 of 1,304 macro inputs differ, cause not found; 7 of 7 before the ECO) | sign-off command, 1ca9041 |
+| drc, lvs, grid, macros, mutants, crossings, placement | pass | drc 3 of 3 (a sample of the die's windows), lvs 7 of 7, grid 7 of 7, macros 15 of 15, mutants 2 of 2, crossings 8 of 8, placement 4 of 4 | same run |
+| Power and IR drop | pass | power 4 of 4, 111.1 mW at TT on the workload; IR drop 1.49% (VDD) and 1.52% (VSS) against 3% | same run |
+| Routing, goals | pass | routing 5 of 5; goals 3 of 3 (die area 52,069 um2, refresh 1,214,200 cycles) | same run |
 | Refresh of 16 branches | 1,277,951 cycles | 1,214,235 cycles with SETTLE at 8,000 | bench `test=workload` in the c4c651a run |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | `tests/array/run.sh` |
-| Cells | about 52,000 (ceiling 104,000) | 135,321 synthesized, 144,840 in the 77bc4db final database | synthesis and `scripts/vt_share.tcl` |
-| Bench, coverage, mutants | all pass | lines 99.3%, branches 98.5%, mutants 28 of 30 and 20 of 20 caught (bars 26 and 14); bench and coverage pass on the 77bc4db run | sign-off command |
+| Cells | about 52,000 (ceiling 104,000) | 135,321 synthesized, 144,843 in the final database | synthesis and `scripts/vt_share.tcl` |
+| Bench, coverage, mutants | all pass | lines 99.3%, branches 98.5%, mutants 28 of 30 and 20 of 20 caught (bars 26 and 14); bench and coverage pass | sign-off command |
 
 ## What is closed and what is open
 
@@ -82,44 +90,59 @@ Closed:
 - Every stage to GDS with no overflow at global route and no router
   violation, scan stitched leaf by leaf with every chain ending on a
   flip-flop that a reset clears, hold repaired by path class.
+- The post-route ECO as three stages of `make final` (`runs/eco_route.rst`,
+  `runs/eco_pass.rst`): hold buffers on the routed block's extraction, a
+  whole-block route from the kept guides, and threshold-flavor swaps that
+  keep every wire. It closed setup (-33.4 to +7.4 ps at SS), the `scan_in[7]`
+  hold (-16.1 to +9.1 ps in shift at FF, in the stage's own timing) and slew
+  (2 pins to none).
+- Setup, hold and slew in f1, f2 and shift at SS, TT and FF, and every
+  other check of the sign-off command that judges the design but `rtl`, on
+  the ECO database.
 - The scan shift (8 of 8), four-state reset (14 of 14) and mode-switch
   (22 of 22) netlist simulations, and the gating checks of the ref_clk mux
   with extracted delays at SS and FF. Each of these checks was seen to fail
   on a bad input.
-- The hand-off views (`make views`) and their read-back (`make
-  check-views`), last run on the views of the 40551fb final database.
+- The hand-off views (`make views`), committed under `views/` with the
+  sign-off command's `rebuilt` check, and their read-back (`make
+  check-views`), which passes on the views of the ECO database.
 
-Open (`signoff/pending` has a row for each miss):
+Open (`signoff/pending` lists what the sign-off command still fails; it is
+empty at 93627f7):
 
-- Setup at the slow corner: -33.4 ps on 127 endpoints, all in the boundary
-  units' product registers (a product register, its operand mux and a 19 by
-  19 multiplier in one cycle, about 955 ps of logic). The balanced branches
-  and the sized launch flops recovered 12.4 ps from -45.8 ps. The next steps
-  are the post-route ECO on this database, padding the second tree level as
-  the top one is padded, and, if those leave a miss, a pipelined product in
-  `dpd_boundary_unit` with the review that a change of pipeline depth needs.
-- Hold on one pin, the SI of the first flop of chain 7 fed from `scan_in[7]`:
-  -13.0 ps at FF in f1 and f2, and -16.1 ps at FF in shift. Its leaf is among
-  the latest of array_1, and two hold buffers sized on estimates are short
-  once the wires are extracted.
-- Slew: two pins at 329.7 and 320.7 ps against 320 ps at the slow corner.
-- The post-route ECO does not yet route end to end (`runs/eco_route.rst`);
-  it is not ahead of `final`.
-- The sign-off command's run on the 77bc4db database had not ended its
-  routing, antenna, rebuilt, levels, goals, faults and record checks when
-  these figures were taken.
-- Hand-off views: `make views` wrote them from the 77bc4db database in
-  1,793 s, and `make check-views` fails with 4 faults. The Liberty models
-  carry no on-chip variation, so the TT and FF models pass the `scan_in[7]`
-  hold that sign-off misses, and the hand-off SDC sources the
-  sign-off command's `sdc.tcl` by its absolute path, which an integrator
-  does not have. The views are not committed, since the database is not
-  signed off.
-- Hold buffers: 5,007 after global route (9,061 in the 40551fb pass), 933 of
-  them on scan hops (5,446). The cut on scan hops is 5.8-fold, not tenfold.
-- A whole `make signoff` from a clean checkout has not been run. From the
-  stage times of the 77bc4db pass (`runs/stage_times.rst`) the stages from
-  the scan stitch take about 2.3 h and the sign-off command about 2.7 h.
+- SIGNOFF PASS. The run at 1ca9041 failed on `rtl` and on the two stale
+  pending rows; the run at 93627f7 had not ended when this was written.
+- The sign-off `rtl` check on the ECO database: 2,681 of 15,498 registers'
+  next states and 32 of 1,304 macro inputs differ from the RTL, and 52 RTL
+  registers find no partner. The same run's `equiv` proves the final
+  netlist equal to the synthesized one (6 of 6); the ECO changed threshold
+  flavors, whose Liberty functions and flop next states are equal in every
+  flavor for all 73 swapped pairs, and added three buffers on a scan-in
+  path that `scan_en` = 0 leaves out. That run shared the machine with a
+  second sign-off run, the views and CI, and its `rtl` check took about 3 h
+  against 85 min before. The cause is not found.
+- A whole `make signoff` from a clean checkout has not been run, and release
+  1.0 waits on it. Summed from the stage times of the latest passes
+  (`runs/stage_times.rst`), synthesis to detailed route takes about 2.7 h,
+  the ECO 1.2 h, the views 0.5 h and the sign-off command 2 to 2.6 h: about
+  7 h, over the aim of 6.5 h.
+- Small margins. Shift hold at FF is +1.5 ps on `core_rst_n` into its
+  synchronizer, and f1 and f2 hold at FF +4.0 ps on an SRAM read address;
+  setup at SS is +7.4 ps. A route of the same guides moved the worst setup
+  by 2.2 ps (`runs/eco_pass.rst`).
+- The `scan_in[7]` hold was mended by the ECO alone. The flow's hold repair
+  reads port budgets from another reference register than sign-off, so a
+  later pass can miss again on a port path.
+- The ECO routes the whole block again (49 min) rather than only the nets
+  that it touched, since the touched-net router did not finish on this
+  machine (`runs/eco_route.rst`).
+- Hand-off views: the Liberty models carry no on-chip variation, because
+  `write_timing_model` leaves derates out; the integration notes ask the
+  top to apply the block's 5%. The hand-off SDC sources the sign-off
+  command's `sdc.tcl` by its absolute path, which an integrator does not
+  have.
+- Hold buffers: 933 on scan hops (5,446 in the 40551fb pass), a 5.8-fold
+  cut, not tenfold.
 - Size. Synthesis of the frozen RTL at `ROTATION_CELLS` = 3 gives 135,321
   standard cells (135,331 with the ten macros, `build/synth/synth_stat.txt`)
   against the estimate of about 52,000. Its 15,482 flops make eight scan
