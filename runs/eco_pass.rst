@@ -214,7 +214,9 @@ time-out under load is the first suspect; it is not shown. The project's checks 
 14 (60 s), mode switch 22 of 22 (522 s), clock report (core_clk 322.0 ps and
 65.0 ps at SS, 222.7 ps and 45.8 ps at FF; ref_clk 398.6 ps in f1; orx_clk
 178.9 ps), SLVT share, floorplan (56.9% of the core L) and hop exceptions.
-``make check-views`` passed on the views written from this database.
+``make check-views`` passed on the views written from this database, and
+the mux gating check, which follows the sign-off command, passed 8 of 8
+(worst setup 268.7 ps, worst hold 575.9 ps).
 
 The pending rows for slack and electrical were then removed, and the views
 committed under ``[[rebuilt]]``, at 93627f7, and the sign-off command was

@@ -448,4 +448,4 @@ reset run), and the sign-off command ended at 04:43:01, after 11,261 s,
 with ``make views`` (1,819 s), ``make check-views``, a whole CI run and,
 from 04:01, a second sign-off run on the machine. Its ``rtl`` check alone
 took about 3 h, against 85 min in the 77bc4db run. The mux gating check
-followed from 04:43:01.
+followed from 04:43:01 and passed 8 of 8 in about 13 min.

@@ -46,7 +46,7 @@ project's own checks in the same `make signoff`.
 | Scan shift through every chain | all 8 | 8 of 8 (1,935 and 1,936 flops) | `sim/run_scan_shift.sh` on the final netlist, Verilator 271 s |
 | No unknown control output after reset | none | 14 of 14 | `sim/run_reset_xcheck.sh`, same netlist, 60 s |
 | Mode switching, shortest ref_clk phase | 1,017 ps | 22 of 22, no phase under 1,017.25 ps, next capture bit-exact (zero-delay cells) | `sim/run_mode_switch.sh`, same netlist, Verilator 522 s |
-| Mux select against both divided clocks, SS and FF | 0 ps | f1: 4 of 4 gating checks pass at SS and FF (worst setup 268.7 ps, worst hold 578.5 ps); f2 had not ended when this was written | `make mux-gating` in the same `make signoff` |
+| Mux select against both divided clocks, SS and FF | 0 ps | 8 of 8 gating checks pass in f1 and f2 at SS and FF, worst setup 268.7 ps, worst hold 575.9 ps | `make mux-gating` in the same `make signoff` |
 | Hand-off views read back | all pass | pass: 440 or 441 port slacks of each model held against sign-off, largest difference 79.0 ps (tolerance 120 ps); LEF, SPEF, netlists and the SDC of every mode read back clean | `make check-views` on the views of this database |
 | Committed views equal the rebuilt ones | all | 11 of 11 (sign-off `rebuilt`) | sign-off command at 93627f7 |
 | SLVT share | 25% | 23.4% of 144,843 cells (24.0% before the ECO) | `scripts/vt_share.tcl`, same `make signoff` |
