@@ -107,8 +107,8 @@ Closed:
   sign-off command's `rebuilt` check, and their read-back (`make
   check-views`), which passes on the views of the ECO database.
 
-Open (`signoff/pending` lists what the sign-off command still fails; it is
-empty at 93627f7):
+Open (`signoff/pending` has a row for the one miss of the sign-off command,
+`rtl`):
 
 - SIGNOFF PASS. The run at 1ca9041 failed on `rtl` and on the two stale
   pending rows; the run at 93627f7 had not ended when this was written.
