@@ -221,9 +221,12 @@ the mux gating check, which follows the sign-off command, passed 8 of 8
 The pending rows for slack and electrical were then removed, and the views
 committed under ``[[rebuilt]]``, at 93627f7, and the sign-off command was
 started again on the same database at that commit (``--out
-build/signoff2/vitreous_dpd``, 04:01). It had passed lock, rebuilt (11 of
-11), bench, coverage, placement, crossings, equiv and lvs when this record
-was written; its other checks had not ended. The ``rtl`` row went back
+build/signoff2/vitreous_dpd``, 04:01). By 06:27 (8,350 s) it had passed
+lock, rebuilt (11 of 11), size, design, structure, bench, coverage,
+placement, crossings, equiv, lvs, mutants, gatesim, drc, grid, electrical
+(19 of 19), parasitics, slack (54 of 54), corners and power, with no
+pending row; its ``rtl`` check and the rest had not ended when the session
+stopped. The ``rtl`` row went back
 into ``signoff/pending`` afterwards.
 
 What was not checked

@@ -25,7 +25,9 @@ function. The cause is not found (`signoff/pending`). The slack and
 electrical checks failed only on their own pending rows, which the run found
 stale; those rows are removed, and the views are committed under
 `[[rebuilt]]`, at 93627f7. A second run of the sign-off command on the same
-database at that commit had not ended when this README was written. A
+database at that commit passed slack (54 of 54), electrical (19 of 19) and
+rebuilt (11 of 11) with no pending row, and had not ended its `rtl` check
+and the rest when this README was written. A
 whole `make signoff` from a clean checkout has not been run. Every figure
 through the SRAMs rests on their typical-only Liberty and is an estimate.
 
@@ -111,7 +113,8 @@ Open (`signoff/pending` has a row for the one miss of the sign-off command,
 `rtl`):
 
 - SIGNOFF PASS. The run at 1ca9041 failed on `rtl` and on the two stale
-  pending rows; the run at 93627f7 had not ended when this was written.
+  pending rows; the run at 93627f7 passed slack and electrical with no
+  pending row but had not ended its `rtl` check when this was written.
 - The sign-off `rtl` check on the ECO database: 2,681 of 15,498 registers'
   next states and 32 of 1,304 macro inputs differ from the RTL, and 52 RTL
   registers find no partner. The same run's `equiv` proves the final
