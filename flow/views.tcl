@@ -311,20 +311,43 @@ file copy -force $views/${design}_SS.spef $views/${design}_FF.spef
 lappend written ${design}_SS.spef ${design}_TT.spef ${design}_FF.spef
 
 # Write the timing model of each functional mode and corner, each in a
-# session of its own
+# session of its own. The six sessions run side by side, each with its
+# output in a log of its own that is copied here once it ends; a session
+# that exits with an error stops the stage. Each pipeline is opened for
+# writing only because Tcl refuses to read one whose output goes to a file;
+# closing it waits for the session and raises its exit status.
+set start [clock seconds]
+set sessions {}
 foreach mode {f1 f2} {
     foreach corner {slow typical fast} {
-        set start [clock seconds]
-        exec env VIEW_MODE=$mode VIEW_CORNER=$corner \
-            openroad -no_init -exit [file normalize [info script]] >@ stdout 2>@ stderr
-        set name ${design}_${mode}_[dict get $corner_suffix $corner].lib
-        if {![file exists $views/$name]} {
-            error "views: the session of $name wrote nothing"
-        }
-        lappend written $name
-        step_done $start "session of $name"
+        set name ${design}_${mode}_[dict get $corner_suffix $corner]
+        set log $views/$name.log
+        set channel [open "|env VIEW_MODE=$mode VIEW_CORNER=$corner\
+            openroad -no_init -exit [file normalize [info script]] >& $log" w]
+        lappend sessions [list $name $log $channel]
     }
 }
+set failed {}
+foreach session $sessions {
+    lassign $session name log channel
+    set status [catch {close $channel} message]
+    set text [read [set log_channel [open $log]]]
+    close $log_channel
+    file delete $log
+    puts -nonewline $text
+    if {$status} {
+        puts "views: the session of $name.lib failed: $message"
+        lappend failed $name
+    } elseif {![file exists $views/$name.lib]} {
+        puts "views: the session of $name.lib wrote nothing"
+        lappend failed $name
+    }
+    lappend written $name.lib
+}
+if {[llength $failed] > 0} {
+    error "views: [llength $failed] of [llength $sessions] model sessions failed: $failed"
+}
+step_done $start "[llength $sessions] model sessions side by side"
 
 # List every view with its checksum, last, so that the list marks a whole
 # set
