@@ -18,7 +18,7 @@ clock_tree: scan_stitch
 
 global_route: clock_tree
 	$(STAGE) global_route build/global_route/$(DESIGN).odb \
-	    "flow/global_route.tcl flow/hold_repair.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/clock_tree/$(DESIGN).odb" \
+	    "flow/global_route.tcl flow/hold_repair.tcl flow/port_hold.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/clock_tree/$(DESIGN).odb" \
 	    $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
@@ -28,7 +28,8 @@ detail_route: global_route
 
 # Post-route ECO in three sessions: hold buffers on the extracted routed
 # wires and new guides for the changed nets (eco_hold), a detailed route of
-# the block again from the guides (eco_route), then threshold-flavor swaps
+# the block again from the guides (eco_route), which copies the detailed
+# route where eco_hold found nothing to repair, then threshold-flavor swaps
 # for setup and slew on that route's own extraction, which keep every wire
 # (eco_vt). runs/eco_route.rst gives the reasons.
 eco_hold: detail_route
@@ -38,7 +39,7 @@ eco_hold: detail_route
 
 eco_route: eco_hold
 	$(STAGE) eco_route build/eco_route/$(DESIGN).odb \
-	    "flow/eco_route.tcl $(COMMON) build/eco_hold/$(DESIGN).odb" \
+	    "flow/eco_route.tcl $(COMMON) build/eco_hold/$(DESIGN).odb build/eco_hold/edits.txt build/eco_hold/before.spef" \
 	    $(OPENROAD) flow/eco_route.tcl
 
 eco_vt: eco_route

@@ -3,7 +3,8 @@
 # extraction. Writes build/eco_hold with new global-route guides for the
 # nets that changed and with no detailed wires, which flow/eco_route.tcl
 # then routes again from the guides. Routing only the touched nets did not
-# finish on this machine (runs/eco_route.rst).
+# finish on this machine (runs/eco_route.rst). Where no endpoint misses hold,
+# the detailed-route database is copied unchanged and nothing is routed.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_common.tcl
@@ -67,6 +68,18 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
     lappend missing [list [get_property $path_end endpoint] [get_property $path_end slack]]
 }
 puts "eco_hold: [llength $missing] endpoints miss hold at the fast corner"
+
+# With nothing to repair, the detailed-route database is copied byte for
+# byte, since the extraction above has reordered the wires in this session.
+# build/eco_hold/edits.txt tells flow/eco_route.tcl whether to route again.
+if {[llength $missing] == 0} {
+    file copy -force $project/build/detail_route/$design.odb $eco_dir/$design.odb
+    set channel [open $eco_dir/edits.txt w]
+    puts $channel 0
+    close $channel
+    puts "eco_hold: nothing to repair; build/detail_route/$design.odb copied unchanged"
+    exit
+}
 set inserted 0
 set serial 0
 foreach item $missing {
@@ -138,4 +151,7 @@ if {$unguided > 0} {
     error "eco_hold: $unguided nets have no global-route guide"
 }
 report_design_area
+set channel [open $eco_dir/edits.txt w]
+puts $channel $inserted
+close $channel
 save_stage eco_hold

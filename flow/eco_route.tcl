@@ -6,10 +6,27 @@
 
 source [file dirname [info script]]/common.tcl
 set_thread_count 12
-open_stage eco_hold
-set block [ord::get_db_block]
 set eco_dir $project/build/eco_route
 file mkdir $eco_dir
+
+# Where flow/eco.tcl changed nothing, its database is the detailed-route
+# one, whose wires its extraction read: both are copied, and nothing is
+# routed again
+set channel [open $project/build/eco_hold/edits.txt]
+set edits [string trim [read $channel]]
+close $channel
+if {![string is integer -strict $edits]} {
+    error "eco_route: build/eco_hold/edits.txt holds '$edits', not a count"
+}
+if {$edits == 0} {
+    file copy -force $project/build/eco_hold/before.spef $eco_dir/$design.spef
+    file copy -force $project/build/eco_hold/$design.odb $eco_dir/$design.odb
+    puts "eco_route: flow/eco.tcl changed nothing; its database and extraction copied, nothing routed"
+    exit
+}
+puts "eco_route: flow/eco.tcl inserted $edits cells; the whole block is routed again"
+open_stage eco_hold
+set block [ord::get_db_block]
 
 set drc_report $eco_dir/drc.rpt
 detailed_route \

@@ -51,6 +51,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 30 -verbose
 source $project/flow/hold_repair.tcl
 repair_hold_by_class 15 3
+source $project/flow/port_hold.tcl
+repair_port_hold {{scan_in*} 70 {core_rst_n orx_rst_n s_axis_* m_axis_tready} 30}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $project/build/global_route/congestion_repair_timing.rpt
