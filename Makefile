@@ -82,7 +82,7 @@ PYTHON  ?= python3
 SIGNOFF := signoff run signoff/vitreous_dpd.toml
 UNITS   := array basis back_substitution capture control
 
-.PHONY: model-test unit-tests bench function sim-rtl ci signoff model
+.PHONY: model-test unit-tests bench function sim-rtl ci signoff model compare-eco compare-netlists-cases
 .PHONY: mux-gating mux-gating-bad
 
 # Reference model and committed cases
@@ -134,6 +134,22 @@ mux-gating-bad:
 	    fi; \
 	    echo "mux-gating-bad: PASS, the check failed on negative slack"
 
+# The final netlist against the global route's, the last one before the
+# post-route ECO: only threshold-flavor swaps and inserted buffers may differ
+compare-eco:
+	python3 scripts/compare_netlists.py build/global_route/$(DESIGN).v build/final/$(DESIGN).v
+
+# The same comparison on hand-written netlists: one that it must pass and
+# two that it must fail
+NETLIST_CASES := tests/cases/compare_netlists
+compare-netlists-cases:
+	python3 scripts/compare_netlists.py $(NETLIST_CASES)/before.v $(NETLIST_CASES)/after_good.v
+	@for case in after_function after_moved; do \
+	    if python3 scripts/compare_netlists.py $(NETLIST_CASES)/before.v $(NETLIST_CASES)/$$case.v; then \
+	        echo "compare-netlists-cases: FAIL, $$case.v passed"; exit 1; \
+	    fi; \
+	done; echo "compare-netlists-cases: PASS, the good case passed and both bad ones failed"
+
 # Every stage to GDS and the hand-off views, which the sign-off command's
 # rebuilt check compares with views/, then the sign-off command and the
 # block's own checks
@@ -141,4 +157,4 @@ signoff: final views
 	bash scripts/signoff.sh
 
 # Everything that CI runs
-ci: model-test unit-tests function sim-rtl mux-gating-bad ci-flow
+ci: model-test unit-tests function sim-rtl mux-gating-bad compare-netlists-cases ci-flow

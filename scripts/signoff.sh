@@ -26,7 +26,7 @@ start_check() {
 }
 
 # Refuse to start without the final views
-for file in $final.odb $final.gds $final.v $final.chains build/synth/vitreous_dpd.v; do
+for file in $final.odb $final.gds $final.v $final.chains build/synth/vitreous_dpd.v build/global_route/vitreous_dpd.v; do
     if [ ! -f "$file" ]; then
         echo "signoff: FAIL, $file is missing"
         exit 1
@@ -64,6 +64,9 @@ run_check clock_report env CLOCK_ODB=$final.odb openroad -no_init -exit scripts/
 run_check vt_share env VT_ODB=$final.odb openroad -no_init -exit scripts/vt_share.tcl
 run_check floorplan env CHECK_ODB=$final.odb CHECK_STAGE=final openroad -no_init -exit scripts/check_floorplan.tcl
 run_check hop_exceptions env HOP_ODB=$final.odb openroad -no_init -exit scripts/check_hop_exceptions.tcl
+# The final netlist differs from the global route's only by the ECO's
+# flavor swaps and buffers (scripts/compare_netlists.py)
+run_check eco_netlist python3 scripts/compare_netlists.py build/global_route/vitreous_dpd.v $final.v
 wait
 
 # Time the ref_clk mux gates on the SPEFs of this sign-off run, which the
@@ -79,16 +82,16 @@ fi
 
 # Summarize
 failed=0
-for name in signoff mode_switch scan_shift reset_xcheck clock_report vt_share floorplan hop_exceptions mux_gating; do
+for name in signoff mode_switch scan_shift reset_xcheck clock_report vt_share floorplan hop_exceptions eco_netlist mux_gating; do
     status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL (no status)")
     echo "$name $status" >> "$out/summary.txt"
     [ "$status" = PASS ] || failed=$((failed + 1))
 done
-grep -h -E "^(clock_report|vt_share|check_floorplan|check_hop_exceptions|check_mux_gating|scan_shift|reset_xcheck|mode_switch):" \
+grep -h -E "^(clock_report|vt_share|check_floorplan|check_hop_exceptions|check_mux_gating|compare_netlists|scan_shift|reset_xcheck|mode_switch):" \
     "$out"/*.log | grep -v started > "$out/figures.txt" || true
 cat "$out/summary.txt"
 if [ $failed -gt 0 ]; then
-    echo "signoff: $failed of 9 failed, see $out"
+    echo "signoff: $failed of 10 failed, see $out"
     exit 1
 fi
-echo "signoff: all 9 passed"
+echo "signoff: all 10 passed"
