@@ -48,3 +48,5 @@ detailed route and final of the 77bc4db pass,GDS,f1 slow extracted (project's ex
 sign-off command on the 77bc4db final database,GDS,f1 and f2 slow extracted (sign-off),-33.4,-1293,"-13.0 (FF, one SI pin)",0,,,144840,balanced_tree_pass.rst
 ECO stages on the 77bc4db detailed route (eco_vt at 5cd93f6),GDS,f1 slow extracted (project's extraction of the ECO route),7.44,0,"4.03 (FF, f1)",0,0 router violations,,144843,eco_pass.rst
 sign-off command on the ECO final database (make signoff at 1ca9041),GDS,f1 and f2 slow extracted (sign-off),7.4,0,"4.0 (FF, f1 and f2); 1.5 (FF, shift)",0,,,144843,eco_pass.rst
+sign-off command on the ECO final database (make signoff at 57fee7e),GDS,f1 and f2 slow extracted (sign-off),7.4,0,"4.0 (FF, f1 and f2); 1.5 (FF, shift)",0,,,144843,rtl_check.rst
+fbabd05 pass from global route (port-path hold at global route; eco_vt),GDS,f1 slow extracted (project's extraction),6.87,0,"4.50 (FF, shift, eco_hold); 4.5 (FF, f1, clock report)",0,0 router violations,,144955,port_hold.rst

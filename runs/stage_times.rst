@@ -449,3 +449,72 @@ with ``make views`` (1,819 s), ``make check-views``, a whole CI run and,
 from 04:01, a second sign-off run on the machine. Its ``rtl`` check alone
 took about 3 h, against 85 min in the 77bc4db run. The mux gating check
 followed from 04:43:01 and passed 8 of 8 in about 13 min.
+
+Sign-off step at 57fee7e and the pass of fbabd05
+------------------------------------------------
+
+``make signoff`` at 57fee7e ran on 2026-12-27 in a clean clone whose
+``build/`` held the stages of the 77bc4db pass and its ECO; every stage was
+up to date by its input hashes, so only ``scripts/signoff.sh`` ran. It took
+12,287 s from start to end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - Sign-off command, ``-j 8``
+     - 11,622 s (07:26:48 to 10:40:30); its ``rtl`` check 9,901 s, the
+       longest; ``routing`` ended last, at 11,584 s, and ``clocks``,
+       ``sdc``, ``constrained`` and ``exceptions`` at 10,741 s
+   * - Scan shift, reset and mode-switch simulations, beside it
+     - 306 s, 77 s and 570 s
+   * - Mux gating check, after it
+     - 647 s
+
+The ``rtl`` check on the detailed-route database before the ECO took
+2,012 s when run alone (``runs/rtl_check.rst``), so it is the ECO netlist
+that makes it the longest item.
+
+The pass of commit fbabd05 (``runs/port_hold.rst``) ran from the global
+route on the clock-tree database of the 77bc4db pass, beside that sign-off
+step, in a build folder of its own. Times from ``flow/stage.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 77bc4db pass
+     - fbabd05 pass
+   * - Global route (4 threads)
+     - 3,136 s
+     - 3,726 s
+   * - Detailed route (12 threads)
+     - 3,274 s, peak 20.7 GB
+     - 3,597 s, peak 20.3 GB
+   * - ``eco_hold``
+     - 270 s
+     - 172 s, nothing to repair
+   * - ``eco_route``
+     - 3,638 s
+     - 1 s, database copied
+   * - ``eco_vt``
+     - 403 s
+     - 384 s
+   * - ``final``
+     - 66 s
+     - 81 s
+   * - ``views``
+     - 1,819 s, six sessions one after another
+     - 449 s, six sessions side by side (315 s for the sessions)
+
+From synthesis to the views, with the earlier stages taken from the
+40551fb pass (synthesis 242 s, floorplan, grid and scan swap 330 s,
+placement 1,760 s, scan stitch 83 s) and the clock tree from the 77bc4db
+pass (1,927 s), the flow of fbabd05 adds up to about 12,750 s (3 h 33 min),
+against 16,950 s for the 77bc4db pass with the whole-block ECO route and the sequential
+views. With the sign-off step of 57fee7e (12,287 s) a whole ``make
+signoff`` would take about 25,000 s (6 h 57 min), over the 6.5 h aim. The
+``rtl`` check is the longest item of that step on the ECO netlist (9,901 s,
+against 2,012 s before the ECO); how long the sign-off command takes when
+``rtl`` ends early was not measured.

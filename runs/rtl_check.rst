@@ -1,0 +1,126 @@
+The sign-off rtl check on the ECO database
+==========================================
+
+This record covers the one check of the sign-off command that failed on
+the final database of the post-route ECO on the 77bc4db pass
+(``runs/eco_pass.rst``).
+
+Before
+------
+
+``make signoff`` at 1ca9041, with a second sign-off run, the views and CI
+on the machine, read (``build/signoff/vitreous_dpd/report.json`` of that
+run, lines as the command prints them):
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 2681 of 15498 registers' next states differ from the RTL: u_back_substitution.next_slot, slot_release_0, slot_release_1, u_array_0.g_cell[0].u_cell.queue_c[0][0], u_array_0.g_cell[0].u_cell.queue_c[0][10] and 2676 more
+         fail macros: 32 of 1304 macro inputs differ from the RTL: u_ref_capture.u_bank_1.u_macro/addr_in[0], ...
+         note: 52 registers of the RTL have no partner: slot_release_0[0], slot_release_1[0], u_back_substitution.state[0], u_back_substitution.next_slot[0], u_array_1.g_cell[0].u_cell.load_data[33] and 47 more
+         note: 42 registers of the final netlist have no partner: _254409_, _254410_, _254411_, _254412_, _254413_ and 37 more
+
+The check took about 3 h there, against 85 min on the database before the
+ECO, and its abc step had left an empty log, so a time-out under load was
+the first suspect.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Result
+   * - ``make signoff`` at 57fee7e in a clean clone, every stage up to
+       date by its input hashes, the sign-off step alone but for a global
+       route of the next pass at 4 threads and short probes
+     - ECO final database of the 77bc4db pass
+     - rtl fails 4 of 6 items in 9,901 s with the same figures as above
+       (2,681, 32, 52 and 42); the other 29 checks pass, and the command
+       says SIGNOFF FAIL on rtl alone
+   * - ``signoff run --only rtl`` at 57fee7e, the files entry pointed at
+       ``build/detail_route/vitreous_dpd.odb``
+     - detailed route of the 77bc4db pass, before the ECO
+     - rtl passes 7 of 7 in 2,012 s; 778 of 47,990 compare points rest on
+       the random runs
+   * - same, pointed at ``build/eco_route/vitreous_dpd.odb``
+     - the ECO's route, with the three ``eco_hold`` buffers and no flavor
+       swap
+     - rtl passes 7 of 7 in 2,118 s, with the same 778 compare points on
+       the random runs as before the ECO
+   * - ``make signoff`` at a95f904 (``runs/port_hold.rst``)
+     - final database of the fbabd05 pass: flavor swaps of ``eco_vt``, no
+       ``eco_hold`` buffer
+     - not ended when this record was written, 1 h 34 min in; its folder
+       showed small abc inputs, as in the failing run, and not the one
+       large input of the passing ones
+   * - ``signoff run --only rtl`` at 57fee7e on the fbabd05 pass's
+       ``build/eco_route/vitreous_dpd.odb``
+     - the detailed route of the fbabd05 pass, which ``eco_route`` copied,
+       before its flavor swaps
+     - rtl passes 7 of 7 in 2,012 s, 778 compare points on the random runs
+
+So the failure repeats exactly with the machine nearly to itself, and it is
+not a time-out.
+
+What the ECO changed
+--------------------
+
+``scripts/compare_netlists.py`` compared the netlist that the global route
+stage wrote (the logic of the detailed-route database, on which rtl
+passes) with the final netlist of the ECO:
+
+.. code-block:: text
+
+   compare_netlists: 144850 instances before, 144853 after
+   compare_netlists: 5154 threshold-flavor swaps, 3 new buffers, 1 pins moved behind them
+   compare_netlists: PASS, the netlists differ only by flavor swaps and inserted buffers
+
+The one moved pin is the SI pin of
+``u_array_1.g_cell[0].u_cell.accumulator_b[9]``, the first flop of chain 7,
+which the check compares with ``scan_en`` held at 0. The flavor pairs have
+equal Liberty functions (all 73 swapped pairs were compared in the kit's SS
+files, ``runs/eco_pass.rst``), and the same run's ``equiv`` proves the final
+netlist equal to the synthesized one, 6 of 6. The registers that the
+failure names (``u_back_substitution.next_slot``, ``slot_release_0`` and
+``slot_release_1``) keep their cells and connections: all eight of them
+have the same cell and the same nets in both netlists. The comparison now
+runs in ``make signoff`` as the own check ``eco_netlist``.
+
+Cause
+-----
+
+The runs above single out the threshold-flavor swaps of ``eco_vt``: the
+check passes on the ECO's route with its three buffers, and on the route
+of the fbabd05 pass, and fails once ``eco_vt`` has swapped 5,154 cells
+between flavors. ``eco_vt`` changes the
+database by ``swapMaster`` alone (``flow/eco_vt.tcl``). The 43 base cells
+that it swaps have the same Liberty ``function`` strings in their LVT, RVT
+and SLVT files at SS, pin by pin (compared as text, spaces removed), and
+every swapped-to master already stood in the netlist before the ECO (159
+masters before and after). The registers that the failure names keep their
+cells and nets. The check's result thus depends on the threshold flavor of
+cells whose functions are equal, which is a fault of the check and not of
+the netlist. The check's folders differ as well: in the failing run at
+57fee7e its abc input 20 min in was a 9 kB AIG (the run at 1ca9041 left a
+1.8 MB one last), and its ``points.txt`` lists 757 undecided and 2,678
+unmatched registers; both passing runs wrote one abc input of 487 kB about
+5 min in.
+
+Status
+------
+
+``signoff/pending`` carries the row as a ``tool:`` row. The project's own
+checks that stand in are ``eco_netlist`` in ``make signoff``
+(``scripts/compare_netlists.py``: the final netlist differs from the global
+route's only by flavor swaps and inserted buffers) and the sign-off
+``equiv`` check (final netlist against the synthesized one), with the
+``rtl`` runs on the databases before the swaps recorded above. The swaps
+are not undone to make the check pass: they close setup at SS.
+
+Not checked: the check's own folders were not read beyond its report and
+``points.txt``; the RTL registers without partner were not traced to the
+final netlist's names by hand; which of the 5,154 swaps the check reacts
+to was not narrowed down.
