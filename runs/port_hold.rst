@@ -203,7 +203,7 @@ since ``make signoff`` at those commits did not run it yet:
 
 The sign-off command on that database (``make signoff`` at a95f904) had
 passed these checks when this record was written, and had not ended
-mutants, gatesim, drc, power, rtl, routing and the checks after them:
+rtl, ir, routing, clocks, sdc, constrained, exceptions, goals and record:
 
 .. code-block:: text
 
@@ -214,6 +214,11 @@ mutants, gatesim, drc, power, rtl, routing and the checks after them:
    PASS  electrical   19 of 19 items passed, 5238 s
    PASS  slack        54 of 54 items passed, 5262 s
    PASS  corners      14 of 14 items passed, 5264 s
+   PASS  gatesim      24 of 24 items passed, 5584 s
+   PASS  drc          3 of 3 items passed, 6121 s
+   PASS  mutants      2 of 2 items passed, 6153 s
+   PASS  macros       15 of 15 items passed, 6493 s
+   PASS  power        4 of 4 items passed, 6889 s
 
 (lock, design, size, structure, bench, coverage, placement, crossings and
 parasitics passed too). The worst paths in its timing reports:
