@@ -203,7 +203,7 @@ since ``make signoff`` at those commits did not run it yet:
 
 The sign-off command on that database (``make signoff`` at a95f904) had
 passed these checks when this record was written, and had not ended
-rtl, ir, routing, clocks, sdc, constrained, exceptions, goals and record:
+rtl, goals and record:
 
 .. code-block:: text
 
@@ -219,6 +219,12 @@ rtl, ir, routing, clocks, sdc, constrained, exceptions, goals and record:
    PASS  mutants      2 of 2 items passed, 6153 s
    PASS  macros       15 of 15 items passed, 6493 s
    PASS  power        4 of 4 items passed, 6889 s
+   PASS  constrained  26 of 26 items passed, 7187 s
+   PASS  exceptions   3 of 3 items passed, 7187 s
+   PASS  clocks       27 of 27 items passed, 7187 s
+   PASS  sdc          31 of 31 items passed, 7188 s
+   PASS  ir           2 of 2 items passed, 7221 s
+   PASS  routing      5 of 5 items passed, 7910 s
 
 (lock, design, size, structure, bench, coverage, placement, crossings and
 parasitics passed too). The worst paths in its timing reports:

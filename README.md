@@ -33,11 +33,10 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
   sign-off command all pass on it (the mux gating check follows the
   command and has not run), `make check-views` passes, and the hand-off
   views in `views/` come from it. Its sign-off run (`make signoff` at a95f904)
-  had passed 21 checks, timing (slack 54 of 54, electrical 19 of 19),
-  drc, mutants and power among them, and not ended rtl, ir, routing,
-  clocks, sdc, constrained, exceptions, goals and record when this README
-  was written. Its `rtl` check was then 1 h 54 min in, where the passing
-  runs take 35 min.
+  had passed 27 checks, timing (slack 54 of 54, electrical 19 of 19),
+  routing, drc, mutants, power and IR drop among them, and had not ended
+  rtl (and after it goals and record) when this README was written. Its
+  `rtl` check was then 2 h 15 min in, where the passing runs take 35 min.
 
 Without a SIGNOFF PASS there is no release 1.0. A whole `make signoff`
 from an empty build folder has not been run. Every figure through the
@@ -71,8 +70,8 @@ them.
 | Final netlist against the global route's | swaps and buffers only | 5,154 flavor swaps, 3 buffers | 5,145 flavor swaps | `scripts/compare_netlists.py` |
 | Equivalence, rtl, gatesim | pass | equiv 6 of 6, gatesim 24 of 24; rtl fails 2 of 6 items (`tool:` row), and passes 7 of 7 on the database before the flavor swaps | equiv 6 of 6; gatesim 24 of 24; rtl not ended (7 of 7 on its database before the flavor swaps, 2,012 s) | sign-off command; `signoff run --only rtl` on `build/eco_route` |
 | drc, lvs, grid, macros, mutants, crossings, placement | pass | drc 3 of 3 (a sample of the die's windows), lvs 7 of 7, grid 7 of 7, macros 15 of 15, mutants 2 of 2, crossings 8 of 8, placement 4 of 4 | drc 3 of 3 (a sample of the die's windows), lvs 7 of 7, grid 7 of 7, macros 15 of 15, mutants 2 of 2, crossings 8 of 8, placement 4 of 4 | sign-off command |
-| Power and IR drop | pass | power 4 of 4, 111.1 mW at TT on the workload; IR drop 1.49% (VDD) and 1.52% (VSS) against 3% | power 4 of 4; IR drop not ended | same |
-| Routing, goals, record | pass | routing 5 of 5; goals 3 of 3 (die area 52,069 um2, refresh 1,214,235 cycles); record 17 of 17 | not ended | same |
+| Power and IR drop | pass | power 4 of 4, 111.1 mW at TT on the workload; IR drop 1.49% (VDD) and 1.52% (VSS) against 3% | power 4 of 4, ir 2 of 2 | same |
+| Routing, goals, record | pass | routing 5 of 5; goals 3 of 3 (die area 52,069 um2, refresh 1,214,235 cycles); record 17 of 17 | routing passes; goals and record not ended | same |
 | Hold buffers | | 5,010 (5,007 after global route, 3 from the ECO), 933 on scan hops | 115 more at global route on port paths (stage log), none from the ECO | `scripts/hold_buffers.tcl` on the 77bc4db global route; stage logs |
 | Refresh of 16 branches | 1,277,951 cycles | 1,214,235 cycles with SETTLE at 8,000 | same RTL | bench `test=workload` |
 | Row interval at P = 3 | 290 cycles | 276 cycles, column-step chain 21 cycles | same RTL | `tests/array/run.sh` |
