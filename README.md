@@ -135,7 +135,8 @@ Open (`signoff/pending` has one row, a `tool:` row for `rtl`):
 
 - SIGNOFF PASS. On the ECO database of the 77bc4db pass the sign-off
   command fails `rtl` alone. The sign-off run on the fbabd05 database had
-  not ended when this README was written.
+  passed every check but `rtl`, `goals` and `record`, which had not ended
+  when this README was written.
 - The sign-off `rtl` check (`runs/rtl_check.rst`). On the final ECO
   database it finds 2,681 of 15,498 registers' next states and 32 of 1,304
   macro inputs different from the RTL, the same figures with the machine
@@ -153,10 +154,10 @@ Open (`signoff/pending` has one row, a `tool:` row for `rtl`):
   views. The sign-off step at 57fee7e took 3 h 25 min, of which `rtl` took
   2 h 45 min on the ECO netlist. That is about 7 h in all, over the aim of
   6.5 h, and longer than a working session can hold with its records.
-- Small margins. Shift hold at FF is +1.5 ps on `core_rst_n` on the ECO
-  database of the 77bc4db pass (the port repair above targets it). f1 and
-  f2 hold at FF is +4.0 ps on an SRAM read address, and setup at SS +7.4 ps
-  (+6.9 ps in the project's timing of the fbabd05 pass).
+- Small margins. On the fbabd05 database, in sign-off, setup at SS is
+  +6.9 ps and hold at FF +4.5 ps on an SRAM read address, in f1, f2 and
+  shift. Shift hold on `core_rst_n` went from +1.5 ps on the 77bc4db ECO
+  database to above +7.9 ps.
 - The ECO routes the whole block again whenever `eco_hold` inserts a
   buffer, since the touched-net router did not finish on this machine
   (`runs/eco_route.rst`).
