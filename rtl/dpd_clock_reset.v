@@ -13,7 +13,7 @@ module dpd_clock_reset (
     output wire ref_clock,
     output wire orx_clock,
     output reg  core_reset,
-    output reg  port_enable,
+    output wire port_enable,
     output reg  ref_reset,
     output wire orx_reset,
     output wire orx_reset_core,
@@ -23,6 +23,7 @@ module dpd_clock_reset (
     wire [1:0] count;
     wire       divided_clock;
     wire       core_reset_synced;
+    reg        port_enable_registered;
     reg  [2:0] ref_delay;
 
     // Core clock
@@ -45,8 +46,16 @@ module dpd_clock_reset (
     // that synthesis does not merge the two registers.
     always @(posedge core_clock) begin
         core_reset <= core_reset_synced;
-        port_enable <= ~core_reset_synced;
+        port_enable_registered <= ~core_reset_synced;
     end
+
+    // Close the stream ports one edge ahead of the logic reset. The
+    // synchronizer output is high after the second edge at which core_rst_n
+    // is sampled low, so no beat is transferred at the third edge, after
+    // which the reset clears the registers behind the ports. The registered
+    // copy keeps them closed until the third edge at which core_rst_n is
+    // sampled high.
+    assign port_enable = port_enable_registered & ~core_reset_synced;
 
     // Reference clock
     dpd_clock_divider u_divider (

@@ -15,6 +15,7 @@ module dpd_obs_capture (
   input  wire        capture_bank,
   input  wire [1:0]  capture_length,
   input  wire [31:0] capture_offset,
+  input  wire        capture_offset_valid,
   input  wire        ref_start_valid,
   input  wire [31:0] ref_start_index,
   output reg         obs_done,
@@ -167,11 +168,17 @@ module dpd_obs_capture (
 
   // Hold a FIFO reset until the start index is known
   // A capture that fails this early still reports n0 + offset as its start.
+  // A capture strobed while OBS_OFFSET was not valid starts as failed. An
+  // observation reset that is in effect at the strobe but not yet in the
+  // valid bit lasts 16 orx_clk cycles, so it is still in effect once the
+  // capture is busy.
   reg fifo_reset_seen;
 
   always @(posedge core_clock) begin
-    if (core_reset | capture_start) begin
+    if (core_reset) begin
       fifo_reset_seen <= 1'b0;
+    end else if (capture_start) begin
+      fifo_reset_seen <= ~capture_offset_valid;
     end else if (capture_busy & orx_reset_core) begin
       fifo_reset_seen <= 1'b1;
     end

@@ -29,6 +29,7 @@ module dpd_scheduler (
     output reg         capture_bank,
     output reg  [1:0]  capture_length,
     output reg  [31:0] capture_offset,
+    output reg         capture_offset_valid,
     input  wire        ref_done,
     input  wire [2:0]  ref_error,
     input  wire [31:0] ref_start_index,
@@ -150,6 +151,7 @@ module dpd_scheduler (
             capture_bank <= 1'b0;
             capture_length <= 2'd3;
             capture_offset <= 32'd0;
+            capture_offset_valid <= 1'b0;
             capture_mode <= 1'b0;
             capture_sequence <= 8'd0;
             sequence_number <= 8'd0;
@@ -173,6 +175,7 @@ module dpd_scheduler (
                         capture_start <= 1'b1;
                         capture_length <= length_code;
                         capture_offset <= obs_offset;
+                        capture_offset_valid <= obs_offset_valid;
                         capture_mode <= ref_mode_f2;
                         capture_sequence <= sequence_number;
                         sequence_number <= sequence_number + 8'd1;

@@ -94,6 +94,7 @@ module vitreous_dpd #(
     wire        capture_bank;
     wire [1:0]  capture_length;
     wire [31:0] capture_offset;
+    wire        capture_offset_valid;
     wire        ref_start_valid;
     wire [31:0] ref_start_index;
     wire        ref_done;
@@ -238,6 +239,7 @@ module vitreous_dpd #(
         .capture_bank     (capture_bank),
         .capture_length   (capture_length),
         .capture_offset   (capture_offset),
+        .capture_offset_valid (capture_offset_valid),
         .ref_done         (ref_done),
         .ref_error        (ref_error),
         .ref_start_index  (ref_start_index),
@@ -314,6 +316,7 @@ module vitreous_dpd #(
         .capture_bank    (capture_bank),
         .capture_length  (capture_length),
         .capture_offset  (capture_offset),
+        .capture_offset_valid (capture_offset_valid),
         .ref_start_valid (ref_start_valid),
         .ref_start_index (ref_start_index),
         .obs_done        (obs_done),

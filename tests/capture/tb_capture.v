@@ -106,6 +106,8 @@ module tb_capture;
   reg          capture_bank;
   reg  [1:0]   capture_length;
   reg  [31:0]  capture_offset;
+  reg          capture_offset_valid;
+  reg          strobe_offset_valid;
   wire         ref_start_valid;
   wire [31:0]  ref_start_index;
   wire         ref_done;
@@ -158,6 +160,7 @@ module tb_capture;
     .capture_bank    (capture_bank),
     .capture_length  (capture_length),
     .capture_offset  (capture_offset),
+    .capture_offset_valid (capture_offset_valid),
     .ref_start_valid (ref_start_valid),
     .ref_start_index (ref_start_index),
     .obs_done        (obs_done),
@@ -437,12 +440,14 @@ module tb_capture;
       capture_bank <= bank;
       capture_length <= length_code;
       capture_offset <= offset;
+      capture_offset_valid <= strobe_offset_valid;
       tap_branch <= $random(seed);
       @(posedge core_clock);
       capture_start <= 1'b0;
       capture_bank <= $random(seed);
       capture_length <= $random(seed);
       capture_offset <= $random(seed);
+      capture_offset_valid <= $random(seed);
     end
   endtask
 
@@ -663,6 +668,8 @@ module tb_capture;
     capture_bank = 1'b0;
     capture_length = 2'd0;
     capture_offset = 32'd0;
+    capture_offset_valid = 1'b1;
+    strobe_offset_valid = 1'b1;
     ref_read_enable = 1'b0;
     ref_read_bank = 1'b0;
     ref_read_address = 8'd0;
@@ -789,6 +796,17 @@ module tb_capture;
     settle_after_reset;
     capture_good(2'd0, 1'b1, 6);
     end_test("observation_reset_while_waiting");
+
+    begin_test("strobe_with_invalid_offset");
+    @(posedge core_clock);
+    strobe_offset_valid = 1'b0;
+    strobe(2'd0, 1'b0, offset_ahead(10));
+    strobe_offset_valid = 1'b1;
+    request_obs_reset = 1'b1;
+    finish(1'b0);
+    if (obs_done_time - start_valid_time > 3.5 * core_period) fail_check("code 4 late");
+    capture_good(2'd0, 1'b0, 6);
+    end_test("strobe_with_invalid_offset");
 
     begin_test("observation_reset_while_sampling");
     @(posedge core_clock);

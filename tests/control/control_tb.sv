@@ -51,6 +51,7 @@ module control_tb;
     wire        capture_bank;
     wire [1:0]  capture_length;
     wire [31:0] capture_offset;
+    wire        capture_offset_valid;
     wire [1:0]  fold_request;
     wire [47:0] fold_record_0;
     wire [47:0] fold_record_1;
@@ -149,6 +150,7 @@ module control_tb;
         .capture_bank     (capture_bank),
         .capture_length   (capture_length),
         .capture_offset   (capture_offset),
+        .capture_offset_valid (capture_offset_valid),
         .ref_done         (ref_done),
         .ref_error        (ref_error),
         .ref_start_index  (ref_start_index),
