@@ -144,7 +144,7 @@ synchronous to the forwarded ``ref_clk_out``, and the observation port to
 Samples are 16-bit two's complement. A tap beat or an observation beat with
 its valid low still counts as a sample slot. The sample indices below count
 clock cycles of each stream, not valid beats, so a gap does not move the
-alignment of the two streams. A gap inside a capture aborts it.
+alignment of the two streams. A capture fails at the first gap inside it.
 
 Command packets
 ---------------
@@ -197,7 +197,8 @@ below.
    * - 1
      - A malformed packet of more than one beat. The decoder discards its beats
        through the one with ``s_axis_tlast`` and sends one ERROR packet, which
-       carries the opcode and tag of the first beat.
+       carries the opcode, tag and address of the first beat and can be sent
+       before the last beat has arrived.
    * - 2
      - An unknown opcode
    * - 3
@@ -251,6 +252,11 @@ The first beat of every response packet carries the packet type in bits 63:56.
 Coefficients are 32-bit two's complement with 16 fraction bits. The sequence
 number counts capture starts from zero after the core reset and wraps at 256.
 
+A CAPTURE_STATUS carries code 1 if the reference capture failed, and
+otherwise the code of the observation capture. Where several failures of the
+observation capture arise in one cycle, code 4 is given before 3 and 3
+before 2.
+
 .. list-table:: Capture status codes
    :header-rows: 1
 
@@ -266,7 +272,8 @@ number counts capture starts from zero after the core reset and wraps at 256.
      - The observation start index had already passed when the capture was
        strobed
    * - 4
-     - The observation FIFO was reset (by ``orx_rst_n``) during the capture
+     - OBS_OFFSET was not valid at the strobe, or the observation FIFO was
+       reset by ``orx_rst_n`` during the capture
 
 Registers
 ---------
@@ -366,11 +373,11 @@ The observation capture takes the samples from observation index
 n0 + OBS_OFFSET (modulo 2^32) on. Each capture takes L samples, where L is set
 by CAPTURE_LENGTH as latched at the strobe.
 
-When both captures are complete, or one has failed, a CAPTURE_STATUS packet is
-sent. On a good capture the array folds the bank's rows into its slot, the
-back-substitution solves the slot, and a COEFFICIENTS packet follows with the
-same sequence number. A failed capture frees its bank at once and is not
-retried.
+Each capture stops at its end or at its first failure. The CAPTURE_STATUS
+packet is sent when both have stopped. On a good capture the array folds the
+bank's rows into its slot, the back-substitution solves the slot, and a
+COEFFICIENTS packet follows with the same sequence number. A failed capture
+frees its bank when both have stopped and is not retried.
 
 The reference index counts ``ref_clk`` cycles. After a core reset,
 ``ref_clk_out`` restarts in F1 and the ``ref_clk`` domain stays in reset for
@@ -396,15 +403,20 @@ OBS_OFFSET is valid only between a write to it and the next event that breaks
 the relation between the two indices. These events are a core reset, an
 observation reset and a completed mode change. While OBS_OFFSET is not valid,
 pending branches wait. After each of these events you measure the loop delay
-again and write OBS_OFFSET.
+again and write OBS_OFFSET. A write that takes effect while ``orx_rst_n`` is
+low, or up to the second rising edge of ``core_clk`` at which it is sampled
+high, leaves OBS_OFFSET invalid.
 
 Changing the mode
 -----------------
 
 A write to MODE only records the request. The scheduler takes the change as
-a separate step as soon as no capture is settling or sampling. A capture that
-is settling when MODE is written therefore runs to its end in the old mode.
-The scheduler then takes these steps, with STATUS bit 1 set throughout:
+a separate step as soon as no capture is settling or sampling, and before any
+pending branch. A capture that is settling when MODE is written therefore runs
+to its end in the old mode. A write of the value that MODE already holds
+starts no change, and writing the active mode back before the change is taken
+withdraws the request. STATUS bit 1 is set from the write until the change
+has ended. The scheduler takes these steps:
 
 1. It stops taking pending branches.
 2. It moves the glitch-free clock mux to the requested leg.
@@ -432,8 +444,10 @@ Resets
    * - ``orx_rst_n`` low
      - 16 ``orx_clk`` cycles
      - The ``orx_clk`` registers and the whole observation FIFO, the
-       observation index, and the OBS_OFFSET valid bit. A sampling capture
-       fails with code 4. Nothing else changes.
+       observation index, and the OBS_OFFSET valid bit. A capture that is
+       settling or sampling fails with code 4, unless OBS_OFFSET is written
+       again before its strobe or its observation capture has already
+       stopped. Nothing else changes.
 
 Both resets are synchronized by two flip-flops on the rising edge of the
 domain that they clear, so every reset takes effect and ends on a clock edge
@@ -444,13 +458,17 @@ synchronizer on ``orx_clk``.
 
 The core reset is in effect from the third rising edge of ``core_clk`` at
 which ``core_rst_n`` is sampled low to the third rising edge at which it is
-sampled high. While it is in effect, ``s_axis_tready`` and ``m_axis_tvalid``
-are low and ``ref_clk_out`` is held low. The ``ref_clk`` domain leaves reset
-eight core cycles after the core domain, once ``ref_clk`` runs again.
+sampled high. While it is in effect, ``ref_clk_out`` is held low. The
+``ref_clk`` domain leaves reset eight core cycles after the core domain, once
+``ref_clk`` runs again.
 
+The stream ports close one edge earlier. ``s_axis_tready`` and
+``m_axis_tvalid`` are low after the second rising edge of ``core_clk`` at
+which ``core_rst_n`` is sampled low, so no beat is transferred at the third.
 A beat offered in the first two cycles of ``core_rst_n`` low may still be
-accepted, because the logic behind the port is not yet in reset. At the other
-end, the reset holds for two cycles after ``core_rst_n`` rises.
+accepted (at the first and second edges), because the logic behind the port
+is not yet in reset. The ports open again after the third rising edge at
+which ``core_rst_n`` is sampled high.
 
 You may present a beat in the first cycle after the core reset ends, and it is
 accepted when ``s_axis_tready`` is high. The decoder discards every beat up to
@@ -478,9 +496,13 @@ Requests that meet
    * - Both arrays finish a fold in the same cycle
      - Array 0 is solved first, then array 1.
    * - A READ_RESPONSE and a coefficient packet are ready together
-     - Packets never interleave. At a packet boundary the order of priority
-       is RESET_NOTICE, READ_RESPONSE or ERROR, CAPTURE_STATUS, COEFFICIENTS.
-       A packet that has started is sent whole first.
+     - Packets never interleave. The order of priority is RESET_NOTICE,
+       READ_RESPONSE or ERROR, CAPTURE_STATUS, COEFFICIENTS, and a packet that
+       has started is sent whole first. The output holds two beats. The next
+       packet is chosen as soon as the output has room for its first beat,
+       which can be while the beat before it still waits at the port, so a
+       packet that becomes ready during a stall goes after the one already
+       chosen.
    * - MODE written during a capture or its settle time
      - The capture ends in the old mode, then the mode changes.
    * - CAPTURE_LENGTH or OBS_OFFSET written during a capture
@@ -488,14 +510,19 @@ Requests that meet
        applies from the next strobe.
    * - SETTLE written while a capture settles
      - The settle that is running keeps its value.
-   * - DIAG_LOAD written during a fold
+   * - DIAG_LOAD written during a capture or a fold
      - The fold keeps the value latched when the basis generator forms the
        first element of its first row. A write after that applies from the
-       next fold.
+       next fold. The first row can be formed long after the CAPTURE_STATUS,
+       while the array ends its previous fold, so a write between the strobe
+       of a capture and its COEFFICIENTS packet may apply to that fold or to
+       the next.
    * - ``m_axis_tready`` held low
      - Nothing is lost. Solved slots wait, then the arrays wait for a free
-       slot, then captures wait for a free array. Command reads wait for
-       their answer, so ``s_axis_tready`` falls.
+       slot, then captures wait for a free array. A command is executed only
+       once the answer of the command before it has entered the output, so
+       ``s_axis_tready`` falls, and a WRITE behind a READ can take effect long
+       after it was accepted.
    * - ``s_axis_tvalid`` with ``s_axis_tready`` low
      - The beat is held by the sender and taken later.
    * - Malformed or unknown packet
