@@ -76,6 +76,7 @@ reason = "the observation reset enters the core_clk domain through its own two-s
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_reset.core_reset"]
+to = ["u_clock_reset.u_orx_reset_sync.u_sync.sync_0"]
 reason = "the core reset enters the orx_clk domain through the observation reset synchronizer"
 
 [[crossing]]
