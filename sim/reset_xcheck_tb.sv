@@ -235,15 +235,16 @@ module reset_xcheck_tb;
     receiving = 1'b0;
     $display("reset %0d: core_rst_n asserted at %0.3f ns", number, $realtime);
 
-    // The handshake outputs are checked from the third core_clk edge on
+    // The handshake outputs are checked from the second core_clk edge on,
+    // so that no beat is transferred at the third
     edges = 0;
     while (edges < CORE_RESET_CYCLES) begin
       @(posedge core_clk);
       edges++;
-      if (edges == 3) begin
+      if (edges == 2) begin
         #0.001;
         in_reset_window = 1'b1;
-        check_in_reset("third edge");
+        check_in_reset("second edge");
       end
     end
     #(0.3);
@@ -255,7 +256,7 @@ module reset_xcheck_tb;
     last_unknown_time = $realtime;
     $display("reset %0d: core_rst_n released at %0.3f ns after %0d core_clk cycles", number, $realtime, edges);
     verdict(in_reset_violations == 0,
-            $sformatf("reset %0d: s_axis_tready and m_axis_tvalid are 0 from the third core_clk edge (%0d violations)",
+            $sformatf("reset %0d: s_axis_tready and m_axis_tvalid are 0 from the second core_clk edge (%0d violations)",
                       number, in_reset_violations));
 
     // Open the known window after the settling time

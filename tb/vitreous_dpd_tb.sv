@@ -277,6 +277,8 @@ module vitreous_dpd_tb;
   longint last_command_cycle = 0;
   int command_gap_percent = 0;
   logic command_flush = 1'b0;
+  // The reset_edges run drives s_axis and m_axis_tready by hand
+  logic ports_by_hand = 1'b0;
 
   write_t write_log[$];
   write_t found_writes[$];
@@ -305,9 +307,11 @@ module vitreous_dpd_tb;
     logic taken;
     forever begin
       @(core_sample);
-      taken = s_axis_tvalid && s_axis_tready === 1'b1;
+      taken = s_axis_tvalid && s_axis_tready === 1'b1 && !ports_by_hand;
       @(posedge block_clock);
       #(DRIVE_DELAY);
+      if (ports_by_hand)
+        continue;
       if (taken) begin
         command_accepted(command_queue[0]);
         void'(command_queue.pop_front());
@@ -346,6 +350,7 @@ module vitreous_dpd_tb;
 
   int ready_percent = 100;
   logic ready_hold = 1'b0;
+  longint beats_before_reset = 0;
   logic hold_coefficients = 1'b0;
   logic [63:0] packet_beats [17];
   int packet_count = 0;
@@ -373,11 +378,15 @@ module vitreous_dpd_tb;
         // The core reset is in effect from the third core_clk edge at which
         // core_rst_n is sampled low to the third at which it is sampled high
         if (!core_rst_n || core_edges_after_release <= 2) begin
-          if (core_rst_n || cycle - core_assert_cycle >= 3) begin
+          if (core_rst_n || cycle - core_assert_cycle >= 2) begin
             if (m_axis_tvalid !== 1'b0)
               fail("m_axis_tvalid is not low while the core reset is in effect");
             if (s_axis_tready !== 1'b0)
               fail("s_axis_tready is not low while the core reset is in effect");
+          end else if (valid && m_axis_tready) begin
+            // A beat of the first two cycles of core_rst_n low is part of a
+            // packet that the RESET_NOTICE closes
+            beats_before_reset++;
           end
           if (!core_rst_n && cycle - core_assert_cycle > 4 && ref_clk_out !== 1'b0)
             fail("ref_clk_out is not held low during the core reset");
@@ -396,6 +405,8 @@ module vitreous_dpd_tb;
       end
       @(posedge block_clock);
       #(DRIVE_DELAY);
+      if (ports_by_hand)
+        continue;
       m_axis_tready = !ready_hold &&
                       !(hold_coefficients && m_axis_tvalid === 1'b1 && packet_count == 0 &&
                         m_axis_tdata[63:56] == PACKET_COEFFICIENTS) &&
@@ -1320,8 +1331,12 @@ module vitreous_dpd_tb;
     end
     if (record.code == 2 && !obs_bad[0] && !(origin_count == 2 && obs_bad[1]))
       fail("status code 2 but every observation sample of the capture was valid");
-    if (record.code == 4 && orx_assert_cycle < record.n0_cycle - 2 * divider)
-      fail("status code 4 without an observation reset during the capture");
+    if (record.code == 4 && offset_ok && orx_assert_cycle < offset_entry.cycle)
+      fail("status code 4 without an observation reset since the OBS_OFFSET write in use");
+    if (record.code == 0 && offset_ok && orx_assert_cycle > offset_entry.cycle + WRITE_LATENCY &&
+        orx_assert_cycle < record.n0_cycle - 2 * divider - 8)
+      fail($sformatf("capture reported good on an OBS_OFFSET written at cycle %0d, before the observation reset at %0d",
+                     offset_entry.cycle, orx_assert_cycle));
 
     if (record.code == 0) begin
       if (record.array > 1)
@@ -2347,6 +2362,8 @@ module vitreous_dpd_tb;
     if (captures[cid].array != 0 || captures[cid + 1].array != 1)
       fail("branches 12 and 13 did not go to arrays 0 and 1");
     wait_quiet();
+
+    core_reset_edges();
   endtask
 
   // Run: observation reset alone, swept over the FIFO pointer transfers
@@ -2398,6 +2415,8 @@ module vitreous_dpd_tb;
     wait_statuses(count + 1);
     wait_done(count);
     wait_quiet();
+
+    orx_reset_in_settle();
   endtask
 
   // Random traffic that leaves the block in some state
@@ -2939,6 +2958,171 @@ module vitreous_dpd_tb;
     if (largest > QUIET_LIMIT)
       fail($sformatf("a crosstalk coefficient of %0.4f with a silent neighbor", largest / 65536.0));
     quiet_branch = -1;
+    wait_quiet();
+  endtask
+
+  // Observation resets across the settle of a capture and its strobe.
+  // Each must fail the capture with code 4, since the reset breaks the
+  // relation that OBS_OFFSET holds. The points are core cycles from the
+  // tap_sel change to the assertion of orx_rst_n.
+  task automatic orx_reset_in_settle();
+    longint count;
+    longint cid;
+    int branch;
+    int points [$];
+    step_to("SETTLE 100 for the observation resets in the settle");
+    void'(command(OP_WRITE, REG_SETTLE, 100));
+    drain_commands();
+    points = {5, 12, 24, 40, 60};
+    for (int point = 76; point <= 104; point++)
+      points.push_back(point);
+    points.push_back(110);
+
+    branch = 3;
+    foreach (points[index]) begin
+      step_to($sformatf("observation reset %0d cycles into a settle of 100 in F1", points[index]));
+      count = status_count;
+      refresh(16'd1 << branch);
+      wait_selected(branch);
+      cycles(points[index]);
+      expected_codes.push_back(4);
+      orx_reset_pulse(ORX_RESET_CYCLES);
+      wait_statuses_within(count + 1, 4000, "the capture across the observation reset");
+      check_status(32'd0, 32'h0000_0004);
+      write_offset(0);
+      branch = branch == 3 ? 4 : 3;
+    end
+
+    step_to("observation resets across a settle of 100 in F2");
+    set_mode(1'b1, 1.3);
+    foreach (points[index]) begin
+      if (index % 3 != 0)
+        continue;
+      step_to($sformatf("observation reset %0d cycles into a settle of 100 in F2", points[index]));
+      count = status_count;
+      refresh(16'd1 << branch);
+      wait_selected(branch);
+      cycles(points[index]);
+      expected_codes.push_back(4);
+      orx_reset_pulse(ORX_RESET_CYCLES);
+      wait_statuses_within(count + 1, 4000, "the capture across the observation reset");
+      write_offset(0);
+      branch = branch == 3 ? 4 : 3;
+    end
+
+    // A new OBS_OFFSET written during the settle makes the capture good
+    step_to("observation reset early in a settle of 8000, OBS_OFFSET written again before the strobe");
+    void'(command(OP_WRITE, REG_SETTLE, 8000));
+    drain_commands();
+    count = status_count;
+    refresh(16'd1 << 7);
+    wait_selected(7);
+    cycles(20);
+    orx_reset_pulse(ORX_RESET_CYCLES);
+    write_offset(0);
+    wait_statuses_within(count + 1, 12000, "the capture with OBS_OFFSET written again");
+    cid = count;
+    if (captures[cid].code != 0)
+      fail("the capture after OBS_OFFSET was written again did not succeed");
+    wait_done_within(cid, SOLVE_LIMIT);
+    wait_quiet();
+  endtask
+
+  // Command and response beats at every edge around both ends of the
+  // core reset, with both stream ports driven by hand. A beat may be
+  // transferred at the first and second edge at which core_rst_n is
+  // sampled low, and then not until the third edge at which it is sampled
+  // high has passed.
+  task automatic hand_reset_probe(int offer_cycle, logic at_release, output longint s_edge, output longint m_edge);
+    longint first_cycle;
+    logic s_taken;
+    logic m_taken;
+    ports_by_hand = 1'b1;
+    m_axis_tready = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_edge = -1;
+    m_edge = -1;
+    assert_core_reset();
+    first_cycle = cycle;
+    for (int edge_index = 1; edge_index <= CORE_RESET_CYCLES + 12; edge_index++) begin
+      if (edge_index - 1 == (at_release ? CORE_RESET_CYCLES + offer_cycle : offer_cycle)) begin
+        s_axis_tdata = {OP_NOP, 8'h00, 16'h0000, 32'd0};
+        s_axis_tlast = 1'b1;
+        s_axis_tvalid = 1'b1;
+        m_axis_tready = 1'b1;
+      end
+      if (edge_index - 1 == CORE_RESET_CYCLES)
+        release_core_reset();
+      @(core_sample);
+      s_taken = s_axis_tvalid && s_axis_tready === 1'b1;
+      m_taken = m_axis_tvalid === 1'b1 && m_axis_tready;
+      @(posedge block_clock);
+      #(DRIVE_DELAY);
+      if (cycle - first_cycle != edge_index)
+        fail("the reset probe lost its count of edges");
+      if (s_taken && s_edge < 0) begin
+        s_edge = edge_index;
+        s_axis_tvalid = 1'b0;
+      end
+      if (m_taken && m_edge < 0)
+        m_edge = edge_index;
+    end
+    s_axis_tvalid = 1'b0;
+    ports_by_hand = 1'b0;
+  endtask
+
+  task automatic core_reset_edges();
+    longint s_edge;
+    longint m_edge;
+    longint count;
+    int last_closed;
+    // Edges 1 and 2 sample core_rst_n low before the reset; it is in effect
+    // from edge 3 to the third edge sampled high
+    last_closed = CORE_RESET_CYCLES + 3;
+
+    for (int side = 0; side < 2; side++) begin
+      for (int offer = 0; offer <= 5; offer++) begin
+        step_to($sformatf("beats offered %0d cycles after core_rst_n %s", offer, side == 0 ? "falls" : "rises"));
+        ready_hold = 1'b1;
+        count = notices;
+        void'(command(OP_READ, REG_ID, 32'd0));
+        drain_commands();
+        cycles(40);
+        if (m_axis_tvalid !== 1'b1)
+          fail("the READ_RESPONSE is not waiting at the port");
+        hand_reset_probe(offer, side == 1, s_edge, m_edge);
+        ready_hold = 1'b0;
+        note($sformatf("command beat taken at edge %0d, response beat at edge %0d", s_edge, m_edge));
+        if (s_edge >= 3 && s_edge <= last_closed)
+          fail($sformatf("a command beat was transferred at edge %0d, while the core reset was in effect", s_edge));
+        if (m_edge >= 3 && m_edge <= last_closed)
+          fail($sformatf("a response beat was transferred at edge %0d, while the core reset was in effect", m_edge));
+        if (s_edge < 0)
+          fail("the command beat offered was never taken");
+        if (m_edge < 0)
+          fail("no response beat was transferred after the core reset");
+        if (side == 0 && offer >= 2 && s_edge != last_closed + 1)
+          fail($sformatf("the command beat held through the reset was taken at edge %0d, not %0d", s_edge,
+                         last_closed + 1));
+        while (notices == count)
+          @(posedge block_clock);
+        #(DRIVE_DELAY);
+
+        // The held NOP ended the resynchronization if it came after the
+        // reset. Otherwise a NOP of its own does.
+        void'(command(OP_NOP, 16'h0000, 32'd0));
+        void'(command(OP_READ, REG_MODE, 32'd0));
+        wait_answers();
+      end
+    end
+    note($sformatf("%0d response beats were transferred in the first two cycles of core_rst_n low",
+                   beats_before_reset));
+
+    step_to("bit-exact capture after the resets");
+    void'(command(OP_WRITE, REG_CAPTURE_LENGTH, 0));
+    void'(command(OP_WRITE, REG_SETTLE, 64));
+    write_offset(0);
+    aligned_capture(2);
     wait_quiet();
   endtask
 
