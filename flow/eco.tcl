@@ -85,10 +85,36 @@ set serial 0
 foreach item $missing {
     lassign $item pin first_slack
     set name [get_full_name $pin]
+    set load $pin
+
+    # An output port gets its buffers ahead of the port buffer that drives it
     if {[get_property $pin is_port]} {
-        error "eco_hold: $name is a port, which this stage does not repair"
+        if {[get_property $pin direction] ne "output"} {
+            error "eco_hold: $name is an input port, which this stage does not repair"
+        }
+        set drivers {}
+        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {[llength $drivers] != 1} {
+            error "eco_hold: output $name has [llength $drivers] driver pins"
+        }
+        set driver [[lindex $drivers 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master]} {
+            error "eco_hold: output $name is driven by $master, not a buffer"
+        }
+        set load {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend load [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        puts "eco_hold: $name is repaired ahead of [get_full_name $load]"
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
     lassign [$inst getLocation] x y
     set slack $first_slack
     set count 0
@@ -96,7 +122,7 @@ foreach item $missing {
         if {$count == $max_buffers} {
             error "eco_hold: $name still misses hold by [expr {$hold_margin - $slack}] ps after $count buffers"
         }
-        insert_buffer -buffer_cell $buffer_master -load_pins $pin \
+        insert_buffer -buffer_cell $buffer_master -load_pins $load \
             -location [list [expr {$x / $um}] [expr {$y / $um}]] \
             -buffer_name eco_hold_$serial -net_name eco_hold_${serial}_net
         incr serial
