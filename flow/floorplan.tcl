@@ -77,16 +77,13 @@ dict for {unit area} $zone_cell_area {
 
 # Size the L
 # The die is a 2:1 rectangle of width W whose lower-right corner is notched
-# W/3 wide and 0.4 H tall. The core is the same L inset by the margin, and it
-# holds the cells and macros at the starting utilization.
-set utilization 0.54
+# W/3 wide and 0.4 H tall, and the core is the same L inset by the margin.
+# W was frozen with the RTL at 322.704 um, the width at which the cells and
+# macros of the frozen RTL filled the core to 54%, rounded up so that W/3
+# falls on whole sites. It stays fixed, so that an RTL change after the
+# freeze moves no pin.
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set quadratic [expr {13.0 / 30.0}]
-set width [expr {(3 * $margin + sqrt(9 * $margin ** 2 - 4 * $quadratic * (4 * $margin ** 2 - $core_target))) / (2 * $quadratic)}]
-
-# Round W up to 1.296 um, so that W/3 falls on whole sites
-set width [expr {1.296 * ceil($width / 1.296)}]
+set width 322.704
 set height [expr {$width / 2}]
 set notch_x [expr {2 * $width / 3}]
 set notch_y [expr {0.54 * round(0.4 * $height / 0.54)}]

@@ -72,6 +72,8 @@ puts "outline"
 result [expr {[llength $corners] == 6}] "die has 6 corners ([llength $corners])"
 result [expr {abs(double($width) / $height - 2.0) < 0.01}] \
     [format "die is 2:1 (%.2f x %.2f um)" [um $width] [um $height]]
+result [expr {$width == round(322.704 * $dbu) && $height == round(161.352 * $dbu)}] \
+    [format "die is the outline frozen with the RTL, 322.704 x 161.352 um (%.3f x %.3f um)" [um $width] [um $height]]
 result [expr {abs($width - $notch_x - $width / 3.0) < 0.01 * $width}] \
     [format "notch is W/3 wide (%.2f um)" [um [expr {$width - $notch_x}]]]
 result [expr {abs($notch_y - 0.4 * $height) < 0.01 * $height}] \
