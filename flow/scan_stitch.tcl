@@ -386,6 +386,40 @@ proc end_on_reset_flop {order} {
     error "no flop cleared by a reset in a chain of [llength $order]"
 }
 
+# Keep a synchronizer's first stage off the end of a tree's run, where its
+# QN would drive a lockup latch, which the crossing checks reject. It trades
+# places with the flop before it in the same tree, or, alone in its run,
+# moves between two flops of its tree elsewhere in the chain.
+proc keep_sync_off_lockups {order} {
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        lassign [lindex $order $index] inst tree
+        set next_tree [lindex $order [expr {$index + 1}] 1]
+        if {$tree eq $next_tree || ![string match *sync_0* [$inst getName]]} continue
+        set before [expr {$index - 1}]
+        if {$before >= 0 && [lindex $order $before 1] eq $tree && ![string match *sync_0* [[lindex $order $before 0] getName]]} {
+            puts "scan: [$inst getName] trades places with [[lindex $order $before 0] getName] before a lockup"
+            set order [lreplace $order $before $index [lindex $order $index] [lindex $order $before]]
+            continue
+        }
+        set flop [lindex $order $index]
+        set rest [lreplace $order $index $index]
+        set moved 0
+        for {set other 0} {$other < [llength $rest] - 1} {incr other} {
+            if {[lindex $rest $other 1] eq $tree && [lindex $rest [expr {$other + 1}] 1] eq $tree} {
+                puts "scan: [$inst getName] moves after [[lindex $rest $other 0] getName], away from a lockup"
+                set order [linsert $rest [expr {$other + 1}] $flop]
+                set moved 1
+                break
+            }
+        }
+        if {!$moved} {
+            error "scan: [$inst getName] ends a run of the $tree tree, and no two flops of that tree are adjacent"
+        }
+        set index -1
+    }
+    return $order
+}
+
 # Net driven by an output pin, made if the pin has none
 proc output_net {iterm name} {
     set net [$iterm getNet]
@@ -407,7 +441,7 @@ if {$buffer_master eq "NULL" || $lockup_master eq "NULL"} {
 set chain_lines {}
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set order [end_on_reset_flop [group_trees [snake_order [lindex $strips $chain]]]]
+    set order [keep_sync_off_lockups [end_on_reset_flop [group_trees [snake_order [lindex $strips $chain]]]]]
 
     # Buffer scan_in at its pin
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
