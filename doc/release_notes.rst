@@ -1,6 +1,26 @@
 Vitreous-DPD release notes
 ==========================
 
+Changes after release 1.1
+-------------------------
+
+These changes are not in a release yet.
+
+* The RTL at 9f6489c fails a capture with code 4 when OBS_OFFSET was not
+  valid at its strobe, so an observation reset during the settle no longer
+  gives a good status on a broken index relation, and the stream ports
+  close after the second edge at which ``core_rst_n`` is sampled low, so
+  that no beat is transferred at the third. The interface and the
+  integration notes say so.
+* One layout of that RTL ran from an empty build folder (stages at
+  5722397) and ended ``SIGNOFF FAIL``: setup at SS misses by 8.8 ps, its
+  outline grew to 324 by 162 um, and a scan lockup latch follows a
+  synchronizer's first stage. ``views/`` holds its views, whose outline is
+  not the frozen one.
+* The floorplan now keeps the frozen outline (1b87c96), and the scan stitch
+  keeps a synchronizer's first stage off the end of a tree's run
+  (641360b). Neither has been through a layout run.
+
 Release 1.1
 -----------
 

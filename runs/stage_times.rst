@@ -751,3 +751,39 @@ The sign-off step of release 1.1 began at 00:36:49 UTC on 2026-12-28,
 ``make signoff`` thus took 23,390 s (6 h 29 min 50 s) from an empty build
 folder, 10 s inside 6.5 hours, with ``make check-views`` and two CI runs
 beside its sign-off step.
+
+Layout of the repaired RTL
+--------------------------
+
+The layout of the RTL of 9f6489c ran from an empty build folder on
+2026-12-28 in the main checkout: ``make detail_route`` from 16:48 UTC, then
+``make views`` and ``make signoff``. The first two ``eco_hold`` runs stopped
+on the ``ref_clk_out`` port (the stage then did not repair ports, and its
+first port code found no driver), and the third, with ``flow/eco.tcl`` of
+5722397, inserted two buffers. Times are from the stage runner's lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synth, floorplan, pdn, scan
+     - 134, 24, 97 and 9 s
+   * - global_place, repair, detail_place
+     - 58, 324 and 14 s
+   * - scan_stitch, clock_tree
+     - 61 and 865 s
+   * - global_route
+     - 1,965 s
+   * - detail_route
+     - 1,895 s, 0 violations, peak 20.9 GB
+   * - eco_hold (third run), eco_route
+     - 153 s, 1,655 s (the whole block again, 0 violations, peak 20.7 GB)
+   * - eco_vt, final, views
+     - 169, 38 and 220 s
+   * - Sign-off command, ``-j 8``
+     - 19:19:53 to 21:30:50 (7,857 s); its longest checks were
+       ``routing`` (7,851 s), ``ir`` (7,569 s) and ``constrained``,
+       ``clocks`` and ``sdc`` (7,459 s)
+   * - Mode-switch, scan shift and reset simulations, beside it
+     - ended at 19:24:30, 19:22:09 and earlier

@@ -12,6 +12,79 @@ The block is one flat level, `vitreous_dpd`, in ASAP7 at 983.04 MHz
 
 ![Floorplan of release 1.1's final database (make signoff at 6e8dd8f): cells coloured by zone (control green, capture yellow, back-substitution cyan, observation magenta, array 0 red, array 1 dark green), the ten SRAM macros in grey-blue, and a ruler along each edge for its pin group (make report-floorplan, reduced to 64 colours)](runs/floorplan.png)
 
+## Layout of the repaired RTL
+
+The RTL at 9f6489c mends two faults of release 1.1 against the interface: a
+capture strobed while OBS_OFFSET is not valid now fails with code 4, and the
+stream ports close after the second edge of `core_rst_n` low
+(`runs/offset_and_port_edges.rst`). The bench, the unit tests and the reset
+simulation test both, and fail on the RTL of release 1.1.
+
+That RTL was laid out once from an empty build folder on 2026-12-28
+(`make detail_route`, then `make views` and `make signoff`), with the stage
+inputs of commit 5722397. Its figures are below. The run is not a release,
+for two faults of the flow that it showed and that later commits mend
+without a new run:
+
+- The floorplan stage sized the L from the synthesized cell area, so the
+  few new cells took the outline from 322.704 by 161.352 um to 324 by
+  162 um, moved every pin, and break the die-area goal. The outline is now
+  the frozen one (1b87c96, `flow/floorplan.tcl`), and
+  `scripts/check_floorplan.tcl` checks it in CI. `views/` holds this run's
+  views, whose LEF has the 324 um outline. Release 1.1's views
+  (commit dfc1db5) keep the frozen outline.
+- The scan stitch let chain 6 leave the core tree right after a
+  synchronizer's first stage, whose output then drove a lockup latch, which
+  the `crossings` check rejects. The stitch now keeps such flops away from
+  the end of a tree's run (641360b).
+
+The sign-off command took 2 h 11 min and ended with `SIGNOFF FAIL
+vitreous_dpd (not signed off): 23 passed; failed: crossings, routing, drc,
+slack, rebuilt, goals, record; not applicable: frozen, antenna, levels,
+faults`. `routing`, `drc` and `rebuilt` failed only because nothing failed
+under release 1.1's pending rows for them, which are now removed. The
+misses:
+
+- **`slack` fails** (52 of 54): setup at SS is -8.8 ps in f1 and in f2,
+  from `u_array_1.u_boundary.phase[0]` to `product_3[27]`, 17 of 33,073
+  endpoints missing by 68.4 ps in all. The post-route flavor swaps ended at
+  the same -8.77 ps on the flow's extraction, with every cell of the worst
+  paths already SLVT (`build/eco_vt/eco_vt.log` of the run). Release 1.1
+  met this path family by 3.4 ps. No setup repair beyond the swaps exists
+  after routing yet.
+- **`crossings` fails** (7 of 8), on the lockup latch above.
+- **`goals` fails** on the die area, 52,488 um2 against at most 52,100,
+  and **`record`** on the wire length, 772,980 um against the recorded
+  756,880 um, both from the 324 um outline.
+- The own check `scripts/check_floorplan.tcl` fails on the outline, as it
+  must. Every other own check passed.
+
+`rtl` passed 7 of 7 in this whole run (5,077 s), where it had failed in
+every earlier whole run, so its `tool:` row is gone. `drc` found no
+violation in its sampled windows, and `routing` none either.
+
+| Target | Limit | This run (stages at 5722397) | Check |
+| --- | --- | --- | --- |
+| Setup at SS, f1 and f2 | 0 ps | **-8.8 ps** (see above); +145.6 ps at TT, +207.3 ps at FF | sign-off `slack` 52 of 54 |
+| Hold, f1, f2 and shift | 0 ps | +1.0 ps at FF (SRAM address `u_obs_capture.u_bank_0` `addr_in`), +10.8 ps at TT, +19.8 ps at SS | same |
+| Setup, shift | 0 ps | +1,609.8 ps | same |
+| ref_clk_out hold in shift at FF | 0 ps | -3.85 ps after detailed route; two RVT buffers ahead of the port buffer by `eco_hold` (+17.21 ps on the flow's extraction), then the block routed again with no violation | `flow/eco.tcl` |
+| Insertion, core_clk / orx_clk / ref_clk | 350 / 350 / 420 ps | core_clk 328.6 ps (SS) and 229.7 ps (FF), orx_clk 193.6 ps, ref_clk 399.7 ps (f1) and 393.8 ps (f2) | `scripts/clock_report.tcl` |
+| Skew within each domain | 80 ps | core_clk 72.7 ps (SS) and 54.1 ps (FF), ref_clk 13.7 ps, orx_clk 18.3 ps | same script |
+| Scan shift, reset, mode switch | all pass | 8 of 8 chains, 14 of 14, 22 of 22 | `sim/` |
+| SLVT share | 25% | 23.6% of 146,311 cells | `scripts/vt_share.tcl` |
+| Mux select against both divided clocks, SS and FF | 0 ps | 8 of 8, worst setup +278.3 ps (f1 SS), worst hold +568.8 ps (f1 FF) | `scripts/check_mux_gating.tcl` |
+| Floorplan | pass | **fails** on the outline (324 by 162 um); cells and macros fill 56.7% of the core L after repair | `scripts/check_floorplan.tcl` |
+| Final netlist against the global route's | swaps and buffers only | 4,572 flavor swaps, 2 buffers | `scripts/compare_netlists.py` |
+| Electrical, clocks, sdc, constrained, exceptions | pass | 19 of 19, 27 of 27, 31 of 31, 26 of 26, 3 of 3 | sign-off command |
+| equiv, rtl, gatesim, lvs, grid, placement, structure, macros, corners, parasitics | pass | 6 of 6, 7 of 7, 24 of 24, 7 of 7, 7 of 7, 4 of 4, 7 of 7, 15 of 15, 14 of 14, 3 of 3 | same |
+| Power, IR drop | pass | power 4 of 4, ir 2 of 2 | same |
+| bench, coverage, mutants | pass | 17 of 17, 3 of 3, 2 of 2 (28 of 30 and 20 of 20) | same |
+| drc, routing | pass | no violation; 3 of 4 and 5 of 7, the misses being release 1.1's stale pending rows | same |
+
+The sign-off step began at 19:19 UTC, after stages that took 2 h 31 min
+with the ECO's two runs of `eco_hold` (`runs/stage_times.rst`).
+
 ## Release 1.1
 
 Release 1.1 is the result of one `make signoff` from a clean clone of
@@ -52,13 +125,13 @@ passed, the mux select check among them. The misses:
   release 1.0, whose clock tree differs, so the six Liberty models that the
   run rebuilt differ from them in 132 to 263 entries each (for example a
   `core_rst_n` hold constraint of 118.34 against 115.04 ps at SS). The LEF
-  and the four SDC files are equal. `views/` now holds this run's views.
+  and the four SDC files are equal. `views/` then took this run's views.
   The stages up to global route gave equal databases in two earlier runs
   from empty build folders, and this run read the same global-route figures
   (`runs/repeatability.rst`), so a run at the current commit is expected to
   rebuild the committed views, but detailed route and the later stages have
   not been run twice from one input.
-- **`rtl`** stands in `signoff/pending` as a `tool:` row
+- **`rtl`** stood in `signoff/pending` as a `tool:` row
   (`runs/rtl_check.rst`). It has failed in each whole sign-off run that
   ended (at 1ca9041 and 57fee7e) and passes 7 of 7 when run alone on the
   final database of release 1.0 (2,377 s). In this run it failed again
@@ -112,9 +185,11 @@ Closed:
   cases of a second review (S1 to S4).
 - The bit-exact reference model and eleven committed cases, checked against
   a floating-point solve.
-- The whole RTL at `ROTATION_CELLS` = 3, frozen at 396b706, with its unit
-  tests and the top-level bench, whose twelve runs pass on RTL and agree with
-  the reference model on every case. Coverage and mutants run in CI.
+- The whole RTL at `ROTATION_CELLS` = 3, frozen at 396b706 and repaired at
+  9f6489c (stale OBS_OFFSET at the strobe, port edges at the core reset),
+  with its unit tests and the top-level bench, whose twelve runs pass on RTL
+  and agree with the reference model on every case. Coverage and mutants run
+  in CI.
 - Constraints for f1, f2 and shift, every exception with its reason. Each
   lockup latch's scan hop is bounded by its launching period with no hold
   check, from its launching clock to exactly the SI pins that it drives
@@ -126,23 +201,28 @@ Closed:
   tree is a trunk and SLVT levels of fanout 8 above the leaves, and the
   core_clk branches below the trunk are padded to the latest one.
 - Every stage to GDS from an empty build folder in one run: no overflow at
-  global route, no violation reported by the router (the sign-off
-  `routing` and `drc` checks find one patch too close to a power via,
-  above), scan stitched leaf by leaf with every
-  chain ending on a flip-flop that a reset clears, hold repaired by path
-  class, and port-path hold repaired at global route (`flow/port_hold.tcl`,
-  `runs/port_hold.rst`), so that the post-route ECO inserted and routed
-  nothing and only swapped threshold flavors.
-- The project's own checks of release 1.1, listed in the table, and
-  `make signoff` from a clean checkout inside 6.5 hours (by 10 s).
+  global route, no violation reported by the router, scan stitched leaf by
+  leaf with every chain ending on a flip-flop that a reset clears, hold
+  repaired by path class, and port-path hold repaired at global route
+  (`flow/port_hold.tcl`, `runs/port_hold.rst`). In the layout of the
+  repaired RTL the post-route ECO added two buffers ahead of the
+  `ref_clk_out` port buffer and routed the block again, and `drc` and `rtl`
+  passed.
+- `make signoff` from a clean checkout inside 6.5 hours (release 1.1, by
+  10 s).
 - The hand-off views (`make views`, six model sessions side by side, one
-  corner each, without port drivers), committed under `views/` from
-  release 1.1 and read back by `make check-views`.
+  corner each, without port drivers), read back by `make check-views`.
+  `views/` holds those of the layout of the repaired RTL, with its 324 um
+  outline.
 
-Open (`signoff/pending` has a `tool:` row for `rtl` and rows for `rebuilt`,
-`drc` and `routing`):
+Open (`signoff/pending` has rows for `slack`, `crossings`, `routing` and the
+own floorplan check):
 
-- SIGNOFF PASS, with the misses above.
+- SIGNOFF PASS. The layout of the repaired RTL misses setup at SS by
+  8.8 ps, breaks the frozen outline, and has one scan hop after a
+  synchronizer's first stage (above). The outline and the stitch are mended
+  in the flow but not yet laid out, and setup needs a repair after routing
+  that does not exist yet.
 - A flow that repeats exactly from any checkout. Release 1.0 and the
   fbabd05 pass ran the same scripts on equal inputs up to the scan stitch,
   yet their clock-tree stages differ in the orientation of 7 cells, because
@@ -151,8 +231,14 @@ Open (`signoff/pending` has a `tool:` row for `rtl` and rows for `rebuilt`,
   databases from detailed placement to global route, and release 1.1 read
   the same global-route figures, but detailed route and the later stages
   have not been run twice from one input (`runs/repeatability.rst`).
-- Small margins, in sign-off: setup at SS is +3.4 ps, and hold at FF
-  +2.8 ps on an SRAM read address, in f1, f2 and shift.
+- Small margins, in sign-off: hold at FF is +1.0 ps on an SRAM address in
+  the layout of the repaired RTL (+2.8 ps in release 1.1), and setup at SS
+  moves by about 12 ps between layouts of nearly equal netlists (+3.4 ps in
+  release 1.1, -8.8 ps in the later run).
+- The two buffers ahead of the `ref_clk_out` port buffer delay the forwarded
+  clock in f1 and f2 too, by about 21 ps at FF. Sign-off passed every
+  interface path of that run, and an integrator's view of `ref_clk_out`
+  latency moves with them.
 - The ECO routes the whole block again whenever `eco_hold` inserts a buffer,
   since the touched-net router did not finish on this machine
   (`runs/eco_route.rst`). In releases 1.0 and 1.1 it inserted nothing.
@@ -235,7 +321,7 @@ Icarus. `make hold-buffers` counts the hold buffers of a database by the pin
 that each chain of them ends on. Between detailed route and `final`, the post-route ECO
 runs in three stages (`runs/eco_route.rst`): `eco_hold` puts hold buffers
 at the endpoints that miss hold in shift at FF on the routed block's
-extraction, `eco_route` routes the block again from the kept guides
+extraction (for an output port, ahead of its port buffer), `eco_route` routes the block again from the kept guides
 where `eco_hold` inserted any (and copies the detailed route where it
 inserted none), and
 `eco_vt` swaps threshold flavors for setup and slew on that route's
@@ -265,4 +351,4 @@ block, and `scripts/pin_table.tcl` writes its pin table.
 | `scripts/` | Floorplan, clock and Vt checks |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `runs/` | Run table, run records, floorplan and layout pictures |
-| `views/` | Hand-off LEF, Liberty and SDC of release 1.1 |
+| `views/` | Hand-off LEF, Liberty and SDC of the latest layout run |
