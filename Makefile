@@ -17,7 +17,7 @@ DESIGN   := vitreous_dpd
 .PHONY: report-place check-floorplan ci-flow
 
 synth:
-	$(STAGE) synth build/synth/$(DESIGN).v "flow/config.mk flow/synth.sh $(RTL)" flow/synth.sh
+	$(STAGE) synth build/synth/$(DESIGN).v "flow/config.mk flow/synth.sh flow/synth_keep.tcl $(RTL)" flow/synth.sh
 
 floorplan: synth
 	$(STAGE) floorplan build/floorplan/$(DESIGN).odb \

@@ -23,6 +23,9 @@ MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
+# Keep the boundary unit's copies of phase[0] apart
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)synth_keep.tcl
+
 # Flat netlist, hierarchical names kept in the instance names
 export SYNTH_HIERARCHICAL = 0
 

@@ -55,6 +55,11 @@ module dpd_boundary_unit #(
     // Vectoring pipeline, phase[n] high in the cycle after stage n
     reg [11:0] phase;
 
+    // Copies of phase[0], one for each multiplier's operand selects and
+    // product enable, so that no one register drives all three
+    // multipliers. Synthesis keeps them apart (flow/synth_keep.tcl).
+    reg [2:0]  phase_0_copy;
+
     reg        tag_set;
     reg [3:0]  tag_step;
     reg        tag_slot;
@@ -154,6 +159,14 @@ module dpd_boundary_unit #(
         end
     end
 
+    always @(posedge clock) begin
+        if (reset) begin
+            phase_0_copy <= 3'b000;
+        end else begin
+            phase_0_copy <= {3{vector_start}};
+        end
+    end
+
     // Stage 0: take d and x
     always @(posedge clock) begin
         if (vector_start) begin
@@ -182,7 +195,7 @@ module dpd_boundary_unit #(
     wire [17:0] newton_y = product_3[34:17];
 
     always @(*) begin
-        if (phase[0]) begin
+        if (phase_0_copy[0]) begin
             multiplier_1_a = {2'b00, operand_d};
             multiplier_1_b = {2'b00, operand_d};
         end else if (phase[4]) begin
@@ -198,7 +211,7 @@ module dpd_boundary_unit #(
     end
 
     always @(*) begin
-        if (phase[0]) begin
+        if (phase_0_copy[1]) begin
             multiplier_2_a = {operand_x_i[17], operand_x_i};
             multiplier_2_b = {operand_x_i[17], operand_x_i};
         end else if (phase[5]) begin
@@ -211,7 +224,7 @@ module dpd_boundary_unit #(
     end
 
     always @(*) begin
-        if (phase[0]) begin
+        if (phase_0_copy[2]) begin
             multiplier_3_a = {operand_x_q[17], operand_x_q};
             multiplier_3_b = {operand_x_q[17], operand_x_q};
         end else if (phase[7]) begin
@@ -225,13 +238,13 @@ module dpd_boundary_unit #(
 
     // Multiply in stages 1, 5, 6, 8, 9 and 10
     always @(posedge clock) begin
-        if (phase[0] | phase[4] | phase[8] | phase[9]) begin
+        if (phase_0_copy[0] | phase[4] | phase[8] | phase[9]) begin
             product_1 <= multiplier_1_a * multiplier_1_b;
         end
-        if (phase[0] | phase[5] | phase[8]) begin
+        if (phase_0_copy[1] | phase[5] | phase[8]) begin
             product_2 <= multiplier_2_a * multiplier_2_b;
         end
-        if (phase[0] | phase[7] | phase[8]) begin
+        if (phase_0_copy[2] | phase[7] | phase[8]) begin
             product_3 <= multiplier_3_a * multiplier_3_b;
         end
     end
