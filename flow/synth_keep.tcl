@@ -8,9 +8,14 @@
 # become single-bit flip-flops, each with a keep attribute of its own,
 # before the flow's first merge. The assertion stops synthesis when the RTL
 # no longer has exactly the three bits.
+#
+# Only the boundary unit's processes are converted here. Converted before
+# flattening, a register that drives an output port takes the port's name
+# (u_sync.data_out for u_sync.sync_1), and the flow and the constraints
+# name such registers by their own names.
 
 set copies {w:phase_0_copy %ci1 c:* %i}
-yosys proc
+yosys proc w:phase_0_copy %m
 yosys opt_dff {*}$copies
 yosys simplemap {*}$copies
 yosys select -assert-count 3 {*}$copies
