@@ -170,8 +170,12 @@ if {[info exists ::env(CLOCK_TREE_REPAIR)]} {
     estimate_parasitics -placement
     # Repair the worst endpoint for at most 100 iterations. At 140,000 cells
     # an iteration takes about 7 s, and the unbounded repair had run 35
-    # minutes with the worst slack still near -30 ps.
-    repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 100 -verbose
+    # minutes with the worst slack still near -30 ps. The last-gasp pass
+    # after the iterations is left out: on the netlist with the boundary
+    # unit's phase[0] copies it stopped OpenROAD 26Q2 with an assertion in
+    # its journal (odb::dbDatabase::commitEco under
+    # RepairSetup::repairSetup_LastGasp, SIGABRT).
+    repair_timing -setup -skip_pin_swap -skip_last_gasp -repair_tns 0 -max_iterations 100 -verbose
     source $project/flow/hold_repair.tcl
     repair_hold_by_class 15 3
 

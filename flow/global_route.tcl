@@ -47,8 +47,10 @@ global_route -end_incremental -congestion_report_file $project/build/global_rout
 
 estimate_parasitics -global_routing
 # Repair the worst endpoint for 30 iterations, the big misses that routed
-# wires add, and leave the rest to the run record
-repair_timing -setup -skip_pin_swap -repair_tns 0 -max_iterations 30 -verbose
+# wires add, and leave the rest to the run record. The last-gasp pass is
+# left out, as in the clock-tree stage, where it stopped OpenROAD 26Q2 with
+# a journal assertion after the iterations.
+repair_timing -setup -skip_pin_swap -skip_last_gasp -repair_tns 0 -max_iterations 30 -verbose
 source $project/flow/hold_repair.tcl
 repair_hold_by_class 15 3
 source $project/flow/port_hold.tcl
