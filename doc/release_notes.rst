@@ -12,14 +12,13 @@ These changes are not in a release yet.
   close after the second edge at which ``core_rst_n`` is sampled low, so
   that no beat is transferred at the third. The interface and the
   integration notes say so.
-* One layout of that RTL ran from an empty build folder (stages at
-  5722397) and ended ``SIGNOFF FAIL``: setup at SS misses by 8.8 ps, its
-  outline grew to 324 by 162 um, and a scan lockup latch follows a
-  synchronizer's first stage. ``views/`` holds its views, whose outline is
-  not the frozen one.
-* The floorplan now keeps the frozen outline (1b87c96), and the scan stitch
-  keeps a synchronizer's first stage off the end of a tree's run
-  (641360b). Neither has been through a layout run.
+* The boundary unit gives each of its three multipliers a copy of
+  ``phase[0]`` (20ceb85), the floorplan keeps the frozen outline, and the
+  scan stitch keeps a synchronizer's first stage off the end of a tree's
+  run. One layout of that RTL ran from an empty build folder (stages at
+  b55d5a3) and ended with one miss, setup at SS by 9.97 ps in the boundary
+  unit's multipliers; the outline, the crossings and every other check
+  passed (``runs/layout_b55d5a3.rst``). ``views/`` holds its views.
 
 Release 1.1
 -----------
@@ -33,7 +32,7 @@ It differs from release 1.0 in the clock-tree stage, which now mirrors its
 cells in a fresh session so that the stage repeats, and in the views,
 which are its own.
 
-The block is not signed off. The run ended at 03:51 UTC on 2026-12-28, after 6 h 30 min, and the sign-off command gave ``SIGNOFF FAIL``: 26 checks passed, ``drc`` and ``routing`` failed at one router patch, and ``rtl`` and ``rebuilt`` stand open on their pending rows. The project's own checks all passed. The README gives every figure. The LEF and the four SDC files equal
+The block is not signed off. The run ended at 03:51 UTC on 2026-12-28, after 6 h 30 min, and the sign-off command gave ``SIGNOFF FAIL``: 26 checks passed, ``drc`` and ``routing`` failed at one router patch, and ``rtl`` and ``rebuilt`` stand open on their pending rows. The project's own checks all passed. ``runs/release_1_1.rst`` gives every figure. The LEF and the four SDC files equal
 release 1.0's, so an integrator who read release 1.0 gets the same
 outline, pins and constraints, and timing models that differ by up to
 10.7 ps at SS.
@@ -82,7 +81,7 @@ ended when a stop of the machine ended the run at about 19:25 UTC, 2 h 36 min
 into the sign-off step. ``power``, ``routing``, ``goals`` and ``record`` had
 not ended either, and the mux select check that follows the command had not
 run, so the run printed no verdict. Open items describes the misses, and
-the README gives the figures of every other check.
+the README at commit c94ae61 gives the figures of every other check.
 
 Contents
 ~~~~~~~~

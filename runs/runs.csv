@@ -52,3 +52,4 @@ sign-off command on the ECO final database (make signoff at 57fee7e),GDS,f1 and 
 fbabd05 pass from global route (port-path hold at global route; eco_vt),GDS,f1 slow extracted (project's extraction),6.87,0,"4.50 (FF, shift, eco_hold); 4.5 (FF, f1, clock report)",0,0 router violations,,144955,port_hold.rst
 release 1.1 (make signoff at 6e8dd8f from an empty build folder),GDS,f1 and f2 slow extracted (sign-off),3.4,0,"2.8 (FF, f1, f2 and shift)",0,"0 router violations; sign-off drc 2 (M4.S.1, sampled windows) and routing 2 (M4, one patch)",,144955,stage_times.rst
 repaired RTL 9f6489c (stages at 5722397 from an empty build folder; 324 um outline),GDS,f1 and f2 slow extracted (sign-off),-8.8,-68.4,"1.0 (FF, f1, f2 and shift)",0,"0 router violations; sign-off drc and routing no violation",,146311,stage_times.rst
+current RTL (20ceb85 phase[0] copies; stages at b55d5a3 from an empty build folder; frozen outline),GDS,f1 and f2 slow extracted (sign-off),-9.97,-17.75,"1.9 (FF, shift); 4.4 (FF, f1 and f2)",0,"0 router violations; sign-off drc and routing no violation",18808,147557,layout_b55d5a3.rst

@@ -4,10 +4,9 @@ Stage times of make signoff
 ``make signoff`` builds every stage from synthesis to the final database and
 then runs ``scripts/signoff.sh``, which starts the sign-off command and the
 three netlist simulations side by side and runs the database checks one at a
-time beside them. No ``make signoff`` has yet run from a clean checkout.
-The figures below are therefore taken from the logs of the runs that built
-the final database of ``make final`` at commit c4c651a and checked it, which
-is the last full pass. Stages that were up to date in that pass are taken
+time beside them. The newest run is last (Layout at b55d5a3). The first
+tables below are taken from the logs of the runs that built the final
+database of ``make final`` at commit c4c651a and checked it. Stages that were up to date in that pass are taken
 from the run that last built them.
 
 Paths are relative to ``/var/cache/vitreous_dpd``, which holds ``build/``
@@ -787,3 +786,44 @@ first port code found no driver), and the third, with ``flow/eco.tcl`` of
        ``clocks`` and ``sdc`` (7,459 s)
    * - Mode-switch, scan shift and reset simulations, beside it
      - ended at 19:24:30, 19:22:09 and earlier
+
+Layout at b55d5a3
+-----------------
+
+The layout of the current RTL ran on 2026-12-29 from an empty build folder
+(``runs/layout_b55d5a3.rst``). Times are those that ``flow/stage.sh``
+printed, and for the stages from the floorplan to the scan stitch the
+times of their databases, since the make output of that start was written
+over. Synthesis is the second run of the day; the first two starts of the
+later stages stopped (the scan stitch and the clock tree's repair) and are
+not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Synthesis
+     - 151 s
+   * - Floorplan, power grid, scan swap, global placement, repair, detailed
+       placement
+     - 451 s (repair 219 s)
+   * - Scan stitch
+     - 62 s
+   * - Clock tree
+     - 905 s
+   * - Global route
+     - 1,976 s
+   * - Detailed route (12 threads)
+     - 1,781 s, router peak 20.9 GB
+   * - ``eco_hold``, ``eco_route``, ``eco_vt``
+     - 140 s, 1,864 s (the whole block routed again), 235 s
+   * - ``final``, ``views``
+     - 47 s, 274 s
+   * - **Stages in all**
+     - **7,886 s (2 h 11 min)**
+   * - Sign-off command (``-j 12``)
+     - 5,618 s (06:21 to 07:55 UTC); ``routing`` ended last
+   * - Scan shift, reset and mode-switch simulations beside it
+     - 206 s, 45 s (netlist part), 418 s (netlist part)
+
