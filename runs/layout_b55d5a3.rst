@@ -108,5 +108,13 @@ checks all passed: scan shift 8 of 8, reset 14 of 14, mode switch 22 of 22,
 clock report (core_clk 329.9 ps at SS and 229.8 ps at FF, skew 69.9 and
 56.6 ps; ref_clk 414.6 ps in f1 and 405.8 ps in f2; orx_clk 198.2 ps), SLVT
 24.1% of 147,557 cells, floorplan (57.4% of the core L), hop exceptions 16
-commands for 8 lockup latches, and the final netlist against the global
-route's (5,208 flavor swaps, 2 buffers).
+commands for 8 lockup latches, the final netlist against the global
+route's (5,208 flavor swaps, 2 buffers), and the mux gating check after the
+command (8 of 8, worst setup +269.3 ps, worst hold +573.9 ps).
+
+``make check-views`` on this run's views, after the sign-off command, failed
+on 2 of its items: the f1 and f2 Liberty models at SS give ``s_axis_tready``
+315.5 ps of hold slack in the wrapper against 192.3 ps in sign-off, 123.2 ps
+apart where the script allows 120 ps (81.0 ps at TT, 57.4 ps at FF). The
+LEF check, its planted bad case, the GDS, SPEF, netlist equivalence (142,337
+cells proven) and constraint parts passed.

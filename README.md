@@ -59,7 +59,7 @@ Every own check passed.
 | Skew within each domain | 80 ps | core_clk 69.9 ps (SS) and 56.6 ps (FF), ref_clk 17.0 ps, orx_clk 18.5 ps | same script |
 | Scan shift, reset, mode switch | all pass | 8 of 8 chains (1,935 and 1,936 flops), 14 of 14, 22 of 22 | `sim/` |
 | SLVT share | 25% | 24.1% of 147,557 cells | `scripts/vt_share.tcl` |
-| Mux select against both divided clocks, SS and FF | 0 ps | @MUX@ | `scripts/check_mux_gating.tcl` |
+| Mux select against both divided clocks, SS and FF | 0 ps | 8 of 8, worst setup +269.3 ps (f1 SS), worst hold +573.9 ps (f1 FF) | `scripts/check_mux_gating.tcl` |
 | Floorplan and scan targets | pass | pass; cells and macros fill 57.4% of the core L | `scripts/check_floorplan.tcl` |
 | Timing exceptions | written reason, real paths | 16 commands for 8 lockup latches each cover paths in f1 and f2 | `scripts/check_hop_exceptions.tcl`; sign-off `exceptions` 3 of 3 |
 | Final netlist against the global route's | swaps and buffers only | 5,208 flavor swaps, 2 buffers | `scripts/compare_netlists.py` |
@@ -114,12 +114,12 @@ Closed:
   10 s; the current layout's stages took 2 h 11 min and its sign-off
   command 1 h 34 min).
 - The hand-off views (`make views`, six model sessions side by side, one
-  corner each, without port drivers), read back by `make check-views`.
-  `views/` holds those of the current layout (stages at b55d5a3), which
-  sign-off `rebuilt` found equal to the rebuilt ones (11 of 11);
-  `make check-views` was not run on them.
+  corner each, without port drivers). `views/` holds those of the current
+  layout (stages at b55d5a3), which sign-off `rebuilt` found equal to the
+  rebuilt ones (11 of 11).
 
-Open (`signoff/pending` has the two rows of setup at SS):
+Open (`signoff/pending` has the two rows of setup at SS and one of
+`scripts/check_views.tcl`):
 
 - SIGNOFF PASS. The current layout misses setup at SS by 9.97 ps in f1 and
   f2 (above), in the boundary unit's multipliers, whose operand selects
@@ -129,6 +129,13 @@ Open (`signoff/pending` has the two rows of setup at SS):
   30 ps of each other (`runs/layout_b55d5a3.rst`). No setup repair that
   resizes cells runs after routing, and the flavor swaps stop once every
   cell of the worst path is SLVT.
+- `make check-views` fails on the current views: the f1 and f2 models at SS
+  give `s_axis_tready` a hold slack of 315.5 ps in the wrapper against
+  192.3 ps in sign-off, 123.2 ps apart where the script allows 120 ps (at
+  TT 81.0 and at FF 57.4 ps apart). The LEF, GDS, SPEF, netlist and
+  constraints parts pass. The models carry nominal delays without the 5%
+  derate and one clock-to-output time; why this port's gap grew from
+  79.0 ps in release 1.1 was not studied.
 - A flow that repeats exactly from any checkout. Release 1.0 and the
   fbabd05 pass ran the same scripts on equal inputs up to the scan stitch,
   yet their clock-tree stages differ in the orientation of 7 cells, because
