@@ -124,9 +124,10 @@ Open (`signoff/pending` has the two rows of setup at SS and one of
 - SIGNOFF PASS. The current layout misses setup at SS by 9.97 ps in f1 and
   f2 (above), in the boundary unit's multipliers, whose operand selects
   take three to five sources each: after the `phase[0]` copies, the paths
-  that miss before the post-route swaps start at `newton_y`, `operand_d`,
-  `operand_x`, the `phase` registers and the products, all within about
-  30 ps of each other (`runs/layout_b55d5a3.rst`). No setup repair that
+  that miss at global route (on the placement estimate) start at
+  `operand_d`, `operand_x`, the `phase` registers and the products
+  (`newton_y` among them), all within about 32 ps of each other
+  (`runs/layout_b55d5a3.rst`). No setup repair that
   resizes cells runs after routing, and the flavor swaps stop once every
   cell of the worst path is SLVT.
 - `make check-views` fails on the current views: the f1 and f2 models at SS
