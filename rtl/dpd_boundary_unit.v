@@ -90,6 +90,14 @@ module dpd_boundary_unit #(
     reg signed [37:0] product_2;
     reg signed [37:0] product_3;
 
+    // Copies of product_3[34:17] (newton_y), one for each multiplier's
+    // operand select, so that the register that each multiplier reads back
+    // drives that multiplier alone. Synthesis keeps them apart
+    // (flow/synth_keep.tcl).
+    reg [17:0] newton_y_copy_1;
+    reg [17:0] newton_y_copy_2;
+    reg [17:0] newton_y_copy_3;
+
     // Gather the returned elements by row set
     reg        returned_0;
     reg        returned_1;
@@ -203,7 +211,7 @@ module dpd_boundary_unit #(
             multiplier_1_b = {1'b0, square_root_seed};
         end else if (phase[8]) begin
             multiplier_1_a = shifted_d;
-            multiplier_1_b = {1'b0, newton_y};
+            multiplier_1_b = {1'b0, newton_y_copy_1};
         end else begin
             multiplier_1_a = {1'b0, high_part};
             multiplier_1_b = {1'b0, reciprocal_y};
@@ -219,7 +227,7 @@ module dpd_boundary_unit #(
             multiplier_2_b = {1'b0, seed_square};
         end else begin
             multiplier_2_a = shifted_x_i;
-            multiplier_2_b = {1'b0, newton_y};
+            multiplier_2_b = {1'b0, newton_y_copy_2};
         end
     end
 
@@ -232,9 +240,11 @@ module dpd_boundary_unit #(
             multiplier_3_b = {1'b0, newton_factor};
         end else begin
             multiplier_3_a = shifted_x_q;
-            multiplier_3_b = {1'b0, newton_y};
+            multiplier_3_b = {1'b0, newton_y_copy_3};
         end
     end
+
+    wire signed [37:0] product_3_next = multiplier_3_a * multiplier_3_b;
 
     // Multiply in stages 1, 5, 6, 8, 9 and 10
     always @(posedge clock) begin
@@ -245,7 +255,10 @@ module dpd_boundary_unit #(
             product_2 <= multiplier_2_a * multiplier_2_b;
         end
         if (phase_0_copy[2] | phase[7] | phase[8]) begin
-            product_3 <= multiplier_3_a * multiplier_3_b;
+            product_3 <= product_3_next;
+            newton_y_copy_1 <= product_3_next[34:17];
+            newton_y_copy_2 <= product_3_next[34:17];
+            newton_y_copy_3 <= product_3_next[34:17];
         end
     end
 
