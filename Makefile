@@ -135,7 +135,8 @@ mux-gating-bad:
 	    echo "mux-gating-bad: PASS, the check failed on negative slack"
 
 # The final netlist against the global route's, the last one before the
-# post-route ECO: only threshold-flavor swaps and inserted buffers may differ
+# post-route ECO: only threshold-flavor swaps, resizes of the same function
+# and inserted buffers may differ
 compare-eco:
 	python3 scripts/compare_netlists.py build/global_route/$(DESIGN).v build/final/$(DESIGN).v
 

@@ -3,7 +3,7 @@
 # Scan hops, read from the clock tree on
 SCAN_SDC := constraints/vitreous_dpd_scan_hops.sdc
 
-.PHONY: scan_stitch clock_tree global_route detail_route eco_hold eco_route eco_vt final views backend
+.PHONY: scan_stitch clock_tree global_route detail_route eco_size eco_hold eco_route eco_vt final views backend
 .PHONY: clock-report vt-share hop-exceptions hold-buffers report-layout report-floorplan
 
 scan_stitch: detail_place
@@ -26,15 +26,21 @@ detail_route: global_route
 	    "flow/detail_route.tcl $(COMMON) $(IMPL_SDC) $(SCAN_SDC) build/global_route/$(DESIGN).odb" \
 	    $(OPENROAD) flow/detail_route.tcl
 
-# Post-route ECO in three sessions: hold buffers on the extracted routed
-# wires and new guides for the changed nets (eco_hold), a detailed route of
-# the block again from the guides (eco_route), which copies the detailed
-# route where eco_hold found nothing to repair, then threshold-flavor swaps
-# for setup and slew on that route's own extraction, which keep every wire
+# Post-route ECO in four sessions: setup repair by cell sizing at SS on the
+# extracted routed wires (eco_size), hold buffers on the same extraction
+# and new guides for the changed nets (eco_hold), a detailed route of the
+# block again from the guides (eco_route), which copies the detailed route
+# where neither stage changed anything, then threshold-flavor swaps for
+# setup and slew on that route's own extraction, which keep every wire
 # (eco_vt). runs/eco_route.rst gives the reasons.
-eco_hold: detail_route
+eco_size: detail_route
+	$(STAGE) eco_size build/eco_size/$(DESIGN).odb \
+	    "flow/eco_size.tcl flow/eco_common.tcl $(COMMON) constraints/vitreous_dpd_f1.sdc $(SCAN_SDC) build/detail_route/$(DESIGN).odb" \
+	    $(OPENROAD) flow/eco_size.tcl
+
+eco_hold: eco_size
 	$(STAGE) eco_hold build/eco_hold/$(DESIGN).odb \
-	    "flow/eco.tcl flow/eco_common.tcl $(COMMON) constraints/vitreous_dpd_shift.sdc build/detail_route/$(DESIGN).odb" \
+	    "flow/eco.tcl flow/eco_common.tcl $(COMMON) constraints/vitreous_dpd_shift.sdc build/eco_size/$(DESIGN).odb build/eco_size/resized.txt" \
 	    $(OPENROAD) flow/eco.tcl
 
 eco_route: eco_hold

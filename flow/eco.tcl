@@ -1,10 +1,12 @@
-# ECO on the routed database, first part: hold buffers at the endpoints that
-# miss hold in scan shift at the fast corner, on the routed wires' own
-# extraction. Writes build/eco_hold with new global-route guides for the
-# nets that changed and with no detailed wires, which flow/eco_route.tcl
-# then routes again from the guides. Routing only the touched nets did not
-# finish on this machine (runs/eco_route.rst). Where no endpoint misses hold,
-# the detailed-route database is copied unchanged and nothing is routed.
+# ECO on the routed database, second part: hold buffers at the endpoints
+# that miss hold in scan shift at the fast corner, on the extraction of the
+# routed wires of build/eco_size (flow/eco_size.tcl, the setup sizing).
+# Writes build/eco_hold with new global-route guides for the nets that
+# changed and with no detailed wires, which flow/eco_route.tcl then routes
+# again from the guides. Routing only the touched nets did not finish on
+# this machine (runs/eco_route.rst). Where no endpoint misses hold and
+# flow/eco_size.tcl resized nothing, the database is copied unchanged and
+# nothing is routed.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_common.tcl
@@ -16,7 +18,13 @@ set flow_corners {fast}
 set eco_dir $project/build/eco_hold
 file mkdir $eco_dir
 
-open_stage detail_route
+open_stage eco_size
+set channel [open $project/build/eco_size/resized.txt]
+set resized [string trim [read $channel]]
+close $channel
+if {![string is integer -strict $resized]} {
+    error "eco_hold: build/eco_size/resized.txt holds '$resized', not a count"
+}
 set block [ord::get_db_block]
 set um [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 # The global route stage's layers and adjustment
@@ -69,15 +77,16 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
 }
 puts "eco_hold: [llength $missing] endpoints miss hold at the fast corner"
 
-# With nothing to repair, the detailed-route database is copied byte for
+# With nothing to repair and nothing resized, the database of
+# build/eco_size, which is then the detailed-route one, is copied byte for
 # byte, since the extraction above has reordered the wires in this session.
 # build/eco_hold/edits.txt tells flow/eco_route.tcl whether to route again.
-if {[llength $missing] == 0} {
-    file copy -force $project/build/detail_route/$design.odb $eco_dir/$design.odb
+if {[llength $missing] == 0 && $resized == 0} {
+    file copy -force $project/build/eco_size/$design.odb $eco_dir/$design.odb
     set channel [open $eco_dir/edits.txt w]
     puts $channel 0
     close $channel
-    puts "eco_hold: nothing to repair; build/detail_route/$design.odb copied unchanged"
+    puts "eco_hold: nothing to repair; build/eco_size/$design.odb copied unchanged"
     exit
 }
 set inserted 0
@@ -178,6 +187,7 @@ if {$unguided > 0} {
 }
 report_design_area
 set channel [open $eco_dir/edits.txt w]
-puts $channel $inserted
+puts $channel [expr {$inserted + $resized}]
 close $channel
+puts "eco_hold: $inserted buffers inserted here and $resized cells resized by flow/eco_size.tcl"
 save_stage eco_hold

@@ -6,7 +6,10 @@ Usage: compare_netlists.py BEFORE.v AFTER.v
 Both files are flat netlists as OpenROAD's write_verilog writes them. The
 check passes when AFTER differs from BEFORE only by
 - threshold-flavor swaps: the same cell with another _ASAP7_75t_ suffix,
-  whose function, pins and footprint are those of the original, and
+  whose function, pins and footprint are those of the original,
+- resizes: a cell of the same function with another drive, whose name
+  differs only in the drive after the last 'x' (NAND2xp5, NAND2x1,
+  NAND2x2; BUFx4 and BUFx4f), in any flavor, with the same pins, and
 - buffers (BUF* cells) that only AFTER has, each inserted on a net so that
   every pin that moved to the new net is driven, through a chain of such
   buffers, by the net that it was on in BEFORE.
@@ -21,6 +24,7 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 FLAVOR = re.compile(r"_ASAP7_75t_[A-Z]+$")
+DRIVE = re.compile(r"x(p\d+|\d+(p\d+)?)f?$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
 
@@ -64,15 +68,21 @@ def main():
             buffers[pins["Y"]] = pins["A"]
 
     swaps = 0
+    resizes = 0
     moved = 0
     for name in sorted(set(before) & set(after)):
         master_before, pins_before = before[name]
         master_after, pins_after = after[name]
         if master_before != master_after:
-            if FLAVOR.sub("", master_before) != FLAVOR.sub("", master_after):
+            cell_before = FLAVOR.sub("", master_before)
+            cell_after = FLAVOR.sub("", master_after)
+            if cell_before == cell_after:
+                swaps += 1
+            elif DRIVE.search(cell_before) and DRIVE.sub("", cell_before) == DRIVE.sub("", cell_after):
+                resizes += 1
+            else:
                 failures.append(f"{name}: {master_before} became {master_after}, another function")
                 continue
-            swaps += 1
         if set(pins_before) != set(pins_after):
             failures.append(f"{name}: pins {sorted(pins_before)} became {sorted(pins_after)}")
             continue
@@ -105,14 +115,14 @@ def main():
             failures.append(f"new buffer output {net} feeds no moved pin")
 
     print(f"compare_netlists: {len(before)} instances before, {len(after)} after")
-    print(f"compare_netlists: {swaps} threshold-flavor swaps, {len(buffers)} new buffers, "
-          f"{moved} pins moved behind them")
+    print(f"compare_netlists: {swaps} threshold-flavor swaps, {resizes} resizes, "
+          f"{len(buffers)} new buffers, {moved} pins moved behind them")
     for line in failures[:50]:
         print(f"FAIL {line}")
     if failures:
         print(f"compare_netlists: FAIL, {len(failures)} differences of other kinds")
         sys.exit(1)
-    print("compare_netlists: PASS, the netlists differ only by flavor swaps and inserted buffers")
+    print("compare_netlists: PASS, the netlists differ only by flavor swaps, resizes and inserted buffers")
 
 
 if __name__ == "__main__":
