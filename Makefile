@@ -14,7 +14,7 @@ IMPL_SDC := constraints/vitreous_dpd_impl.sdc /opt/signoff/sdc.tcl
 DESIGN   := vitreous_dpd
 
 .PHONY: synth floorplan pdn scan global_place repair detail_place place
-.PHONY: report-place check-floorplan ci-flow
+.PHONY: report-place check-floorplan check-floorplan-bad ci-flow
 
 synth:
 	$(STAGE) synth build/synth/$(DESIGN).v "flow/config.mk flow/synth.sh flow/synth_keep.tcl $(RTL)" flow/synth.sh
@@ -66,6 +66,24 @@ report-place: place
 check-floorplan:
 	CHECK_ODB=$(or $(ODB),build/global_place/$(DESIGN).odb) CHECK_STAGE=$(or $(CHECK_STAGE),start) \
 	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check on a copy of the final database (or ODB=...) with one scan
+# flop's SI back on its own D net. It must fail on the chains and nothing
+# else. Not in CI, which has no stitched database.
+check-floorplan-bad:
+	@mkdir -p build/check_floorplan_bad
+	CASE_ODB=$(or $(ODB),build/final/$(DESIGN).odb) CASE_OUT=build/check_floorplan_bad/si_on_own_d.odb \
+	    $(OPENROAD) tests/cases/check_floorplan/si_on_own_d.tcl
+	@output=$$(CHECK_ODB=build/check_floorplan_bad/si_on_own_d.odb CHECK_STAGE=final \
+	        $(OPENROAD) scripts/check_floorplan.tcl 2>&1); \
+	    echo "$$output" | grep -E '^  (FAIL|info)'; \
+	    if ! echo "$$output" | grep -q '^check_floorplan: FAIL (1)$$'; then \
+	        echo "check-floorplan-bad: FAIL, the check did not fail exactly once"; exit 1; \
+	    fi; \
+	    if ! echo "$$output" | grep -q '^  FAIL  chains stitched'; then \
+	        echo "check-floorplan-bad: FAIL, the check failed on something other than the chains"; exit 1; \
+	    fi; \
+	    echo "check-floorplan-bad: PASS, the check failed on the chains"
 
 # Synthesis through global placement with the CI checks
 ci-flow:
@@ -141,15 +159,15 @@ compare-eco:
 	python3 scripts/compare_netlists.py build/global_route/$(DESIGN).v build/final/$(DESIGN).v
 
 # The same comparison on hand-written netlists: one that it must pass and
-# two that it must fail
+# three that it must fail
 NETLIST_CASES := tests/cases/compare_netlists
 compare-netlists-cases:
 	python3 scripts/compare_netlists.py $(NETLIST_CASES)/before.v $(NETLIST_CASES)/after_good.v
-	@for case in after_function after_moved; do \
+	@for case in after_function after_moved after_edge; do \
 	    if python3 scripts/compare_netlists.py $(NETLIST_CASES)/before.v $(NETLIST_CASES)/$$case.v; then \
 	        echo "compare-netlists-cases: FAIL, $$case.v passed"; exit 1; \
 	    fi; \
-	done; echo "compare-netlists-cases: PASS, the good case passed and both bad ones failed"
+	done; echo "compare-netlists-cases: PASS, the good case passed and the three bad ones failed"
 
 # Every stage to GDS and the hand-off views, which the sign-off command's
 # rebuilt check compares with views/, then the sign-off command and the

@@ -263,12 +263,85 @@ proc buffered_source {net} {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 set off_enable 0
+foreach inst $scan_flops {
+    if {[buffered_source [[$inst findITerm SE] getNet]] ne $scan_enable} { incr off_enable }
+}
+result [expr {$off_enable == 0}] "every scan enable on scan_en, through buffers ($off_enable off)"
+
+# Trace each chain back from its scan_out port, through buffers, lockup
+# latches (D) and scan flops (SI), to its scan_in port. Before the stitch
+# every scan_out is held by a tie cell, behind the port buffers. A flop counts as stitched only when
+# a trace reaches it: a flop's SI may lawfully share the net of its D, where
+# the flop before it in the chain also drives its D (the core reset
+# synchronizer's sync_1 and port_enable_registered).
+set traced [dict create]
+set heads 0
+set untied 0
+set trace_faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend trace_faults "scan_out\[$chain\] has no net"
+        continue
+    }
+    set net [$port getNet]
+    set steps 0
+    set length 0
+    set tied 0
+    while 1 {
+        if {[incr steps] > 100000} {
+            lappend trace_faults "chain $chain does not end"
+            break
+        }
+        set scan_in_ports [lmap term [$net getBTerms] {
+            expr {[$term getName] eq "scan_in\[$chain\]" ? $term : [continue]}
+        }]
+        if {[llength $scan_in_ports] == 1} {
+            incr heads
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lappend trace_faults "chain $chain reaches net [$net getName], which no cell drives"
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIELO* $master] && $length == 0} {
+            # A tie cell, through the port buffers only: not stitched
+            set tied 1
+            break
+        }
+        if {[string match SDFH* $master]} {
+            if {[dict exists $traced $inst]} {
+                lappend trace_faults "[$inst getName] is reached twice"
+                break
+            }
+            dict set traced $inst $chain
+            incr length
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[string match DLL* $master]} {
+            set net [[$inst findITerm D] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            lappend trace_faults "chain $chain reaches [$inst getName] ($master)"
+            break
+        }
+        if {$net eq "NULL"} {
+            lappend trace_faults "chain $chain reaches an unconnected input of [$inst getName]"
+            break
+        }
+    }
+    if {!$tied} {
+        incr untied
+    }
+}
 set stitched 0
 set kept_out 0
 set kept_out_stitched 0
 foreach inst $scan_flops {
-    if {[buffered_source [[$inst findITerm SE] getNet]] ne $scan_enable} { incr off_enable }
-    set on_chain [expr {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]}]
+    set on_chain [dict exists $traced $inst]
     # The stitch keeps the clock divider's flops out of the chains, since
     # their outputs generate ref_clk
     if {[regexp {^u_clock_reset\.u_divider\.} [$inst getName]]} {
@@ -278,18 +351,16 @@ foreach inst $scan_flops {
         incr stitched
     }
 }
-result [expr {$off_enable == 0}] "every scan enable on scan_en, through buffers ($off_enable off)"
-if {$stitched == 0} {
-    puts "  info  chains not stitched yet, every SI still on its own D"
+foreach fault $trace_faults {
+    puts "  info  $fault"
+}
+if {$untied == 0 && [llength $trace_faults] == 0} {
+    puts "  info  chains not stitched yet, every scan_out held by a tie cell"
 } else {
-    set heads 0
-    for {set chain 0} {$chain < 8} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] > 0} { incr heads }
-    }
     set expected [expr {[llength $scan_flops] - $kept_out}]
-    result [expr {$stitched == $expected && $kept_out_stitched == 0 && $heads == 8}] \
-        "chains stitched ($stitched of $expected flops, $kept_out divider flops kept out, $heads of 8 scan_in ports used)"
+    result [expr {$stitched == $expected && $kept_out_stitched == 0 && $heads == 8 \
+                      && [llength $trace_faults] == 0}] \
+        "chains stitched ($stitched of $expected flops traced from scan_out to scan_in, $kept_out divider flops kept out, $heads of 8 chains reach their scan_in port)"
 }
 
 # Check the routing layers

@@ -7,25 +7,90 @@ Both files are flat netlists as OpenROAD's write_verilog writes them. The
 check passes when AFTER differs from BEFORE only by
 - threshold-flavor swaps: the same cell with another _ASAP7_75t_ suffix,
   whose function, pins and footprint are those of the original,
-- resizes: a cell of the same function with another drive, whose name
-  differs only in the drive after the last 'x' (NAND2xp5, NAND2x1,
-  NAND2x2; BUFx4 and BUFx4f), in any flavor, with the same pins, and
+- resizes: another cell of the kit, in any flavor, with the same pins,
+  directions and output functions and, for a flop or latch, the same
+  clock, next-state, clear and preset expressions, as the kit's Liberty
+  gives them (NAND2xp5 to NAND2x2, CKINVDCx8 to INVx11), and
 - buffers (BUF* cells) that only AFTER has, each inserted on a net so that
   every pin that moved to the new net is driven, through a chain of such
   buffers, by the net that it was on in BEFORE.
 Anything else (an instance only in BEFORE, another new cell, a change of
 cell function, a pin that moved to another signal) fails it. It prints each
 class with its count and exits 1 on a failure, 2 on an input it can't read.
+The Liberty of the slow corner is read from $FLOW_HOME/platforms/asap7/lib;
+without it the check cannot run and exits 2.
 """
 
+import glob
+import gzip
+import os
 import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 FLAVOR = re.compile(r"_ASAP7_75t_[A-Z]+$")
-DRIVE = re.compile(r"x(p\d+|\d+(p\d+)?)f?$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+GROUP = re.compile(r"^\s*(cell|pin|ff|latch)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
+FF_KEYS = {"clocked_on", "next_state", "enable", "data_in", "clear", "preset",
+           "clear_preset_var1", "clear_preset_var2"}
+
+
+def liberty_signatures():
+    """Signature of each cell of the kit's slow-corner Liberty, by name
+    without its flavor suffix: its pins with direction and output function,
+    and the attributes of its ff or latch group."""
+    home = os.environ.get("FLOW_HOME", "")
+    directory = os.path.join(home, "platforms", "asap7", "lib", "NLDM")
+    files = []
+    for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+        for flavor in ("LVT", "RVT", "SLVT"):
+            files += glob.glob(os.path.join(directory, f"asap7sc7p5t_{group}_{flavor}_SS_nldm_*.lib*"))
+    if not home or len(files) != 15:
+        print(f"compare_netlists: found {len(files)} of the 15 slow-corner Liberty files under "
+              f"'{directory}' (FLOW_HOME), so cell functions cannot be compared")
+        sys.exit(2)
+    signatures = {}
+    for path in sorted(files):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            depth = 0
+            cell = None
+            pin = None
+            sequential = False
+            items = []
+            for line in handle:
+                match = GROUP.match(line)
+                if match and depth == 1 and match.group(1) == "cell":
+                    cell = FLAVOR.sub("", match.group(2).strip())
+                    items = []
+                elif match and depth == 2 and cell and match.group(1) == "pin":
+                    pin = match.group(2).strip()
+                    items.append(("pin", pin))
+                elif match and depth == 2 and cell and match.group(1) in ("ff", "latch"):
+                    pin = None
+                    sequential = True
+                    items.append((match.group(1), match.group(2).replace(" ", "")))
+                elif depth == 3 and cell:
+                    attribute = ATTRIBUTE.match(line)
+                    if attribute:
+                        key, value = attribute.group(1), attribute.group(2).replace(" ", "")
+                        if pin and key in ("direction", "function"):
+                            items.append((pin, key, value))
+                        elif not pin and sequential and key in FF_KEYS:
+                            items.append((key, value))
+                depth += line.count("{") - line.count("}")
+                if depth == 2 and not match:
+                    pin = None
+                    sequential = False
+                if depth == 1 and cell:
+                    signatures[cell] = tuple(sorted(items))
+                    cell = None
+    if not signatures:
+        print(f"compare_netlists: no cell read from the Liberty under {directory}")
+        sys.exit(2)
+    return signatures
 
 
 def read(path):
@@ -53,6 +118,7 @@ def main():
         sys.exit(2)
     before = read(sys.argv[1])
     after = read(sys.argv[2])
+    signatures = liberty_signatures()
     failures = []
 
     removed = sorted(set(before) - set(after))
@@ -78,7 +144,7 @@ def main():
             cell_after = FLAVOR.sub("", master_after)
             if cell_before == cell_after:
                 swaps += 1
-            elif DRIVE.search(cell_before) and DRIVE.sub("", cell_before) == DRIVE.sub("", cell_after):
+            elif cell_before in signatures and signatures[cell_before] == signatures.get(cell_after):
                 resizes += 1
             else:
                 failures.append(f"{name}: {master_before} became {master_after}, another function")
