@@ -13,12 +13,16 @@ These changes are not in a release yet.
   that no beat is transferred at the third. The interface and the
   integration notes say so.
 * The boundary unit gives each of its three multipliers a copy of
-  ``phase[0]`` (20ceb85), the floorplan keeps the frozen outline, and the
-  scan stitch keeps a synchronizer's first stage off the end of a tree's
-  run. One layout of that RTL ran from an empty build folder (stages at
-  b55d5a3) and ended with one miss, setup at SS by 9.97 ps in the boundary
-  unit's multipliers; the outline, the crossings and every other check
-  passed (``runs/layout_b55d5a3.rst``). ``views/`` holds its views.
+  ``phase[0]`` (20ceb85) and of ``newton_y`` (796a4da), the floorplan keeps
+  the frozen outline, the scan stitch keeps a synchronizer's first stage
+  off the end of a tree's run, global placement puts the core reset
+  synchronizer beside the stream ports' enable register, and a post-route
+  stage resizes cells for setup (``eco_size``). One layout with the stage
+  inputs of 0487ee7 ran from an empty build folder and met setup at SS
+  (+9.09 ps), the outline, the crossings and the views' read-back; it
+  misses hold in shift at FF by 2.46 ps at one input-port path and has one
+  M3 corner spacing error (``runs/layout_0487ee7.rst``). ``views/`` holds
+  its views. The chains now hold 1,949 or 1,950 flip-flops.
 
 Release 1.1
 -----------

@@ -382,9 +382,10 @@ one clock leaf driver and need no hold buffer. The flow repairs hold with
 15 ps of margin over the hold uncertainty, and with 3 ps on those hops,
 whose launch and capture share every clock cell.
 
-The frozen RTL has 15,482 flip-flops, so each chain holds 1,935 or 1,936 of
-them (chain file of ``make final`` at commit c4c651a), and a shift through
-the longest chain takes 1,936 ``scan_clk`` cycles. A lockup latch is placed
+The current RTL puts 15,595 flip-flops on the chains, so each chain holds
+1,949 or 1,950 of them (chain file of ``make final`` with the stage inputs
+of commit 0487ee7), and a shift through the longest chain takes 1,950
+``scan_clk`` cycles. A lockup latch is placed
 where a chain passes from one clock tree to another.
 
 Each chain ends on a flip-flop that a reset clears, so that ``scan_out`` is

@@ -1,20 +1,30 @@
 Post-route ECO
 ==============
 
-The post-route ECO is three stages between ``detail_route`` and ``final``
+The post-route ECO is four stages between ``detail_route`` and ``final``
 (``flow/backend.mk``). Its first run, on the detailed-route database of the
-77bc4db pass, is recorded in ``runs/eco_pass.rst``.
+77bc4db pass, is recorded in ``runs/eco_pass.rst``; ``eco_size`` came with
+the layout at 0487ee7 (``runs/layout_0487ee7.rst``).
 
+``eco_size`` (``flow/eco_size.tcl``)
+   Extracts the routed wires, reads F1 at the slow corner alone and runs
+   ``repair_timing`` with cell sizing alone (no buffer, clone, pin swap or
+   flavor swap) towards 15 ps of setup margin. The resized cells are
+   legalized with every other cell locked, and the incremental global route
+   gives their nets new guides. It writes the count of resized cells, and
+   with none it copies the detailed-route database unchanged.
 ``eco_hold`` (``flow/eco.tcl``)
-   Extracts the routed wires, reads the scan shift constraints at the fast
-   corner alone, and puts RVT BUFx2 buffers at each endpoint that misses
+   Extracts the wires of the ``eco_size`` database, reads the scan shift
+   constraints at the fast corner alone, and puts RVT BUFx2 buffers at each endpoint that misses
    hold, one at a time until it has 8 ps. It opens the incremental global
    route before the first edit, legalizes the new cells with every other
    cell locked, ends the incremental global route and then removes the
    detailed wires of every net, keeping the guides.
 ``eco_route`` (``flow/eco_route.tcl``)
    Routes the whole block again from those guides, as ``detail_route`` does,
-   at 12 threads, and writes the extraction of its own wires.
+   at 12 threads, and writes the extraction of its own wires. Where neither
+   ``eco_size`` nor ``eco_hold`` changed a cell, it copies their database
+   and extraction and routes nothing.
 ``eco_vt`` (``flow/eco_vt.tcl``)
    Swaps threshold flavors for setup and slew on that extraction in mode F1.
    The three flavors of each cell have the same footprint, pins and

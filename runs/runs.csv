@@ -53,3 +53,4 @@ fbabd05 pass from global route (port-path hold at global route; eco_vt),GDS,f1 s
 release 1.1 (make signoff at 6e8dd8f from an empty build folder),GDS,f1 and f2 slow extracted (sign-off),3.4,0,"2.8 (FF, f1, f2 and shift)",0,"0 router violations; sign-off drc 2 (M4.S.1, sampled windows) and routing 2 (M4, one patch)",,144955,stage_times.rst
 repaired RTL 9f6489c (stages at 5722397 from an empty build folder; 324 um outline),GDS,f1 and f2 slow extracted (sign-off),-8.8,-68.4,"1.0 (FF, f1, f2 and shift)",0,"0 router violations; sign-off drc and routing no violation",,146311,stage_times.rst
 current RTL (20ceb85 phase[0] copies; stages at b55d5a3 from an empty build folder; frozen outline),GDS,f1 and f2 slow extracted (sign-off),-9.97,-17.75,"1.9 (FF, shift); 4.4 (FF, f1 and f2)",0,"0 router violations; sign-off drc and routing no violation",18808,147557,layout_b55d5a3.rst
+current RTL (796a4da newton_y copies; stages at 0487ee7 from an empty build folder; eco_size),GDS,f1 and f2 slow extracted (sign-off),9.09,0,"-2.46 (FF, shift); 0.8 (FF, f1 and f2)",0,"0 router violations; sign-off drc 1 (M3.S.6) and routing 1 (Corner_Spacing/M3), one corner",19023,148951,layout_0487ee7.rst

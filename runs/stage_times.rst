@@ -827,3 +827,43 @@ not counted.
    * - Scan shift, reset and mode-switch simulations beside it
      - 206 s, 45 s (netlist part), 418 s (netlist part)
 
+
+Layout at 0487ee7
+-----------------
+
+The layout of the current RTL ran on 2026-12-29 (``runs/layout_0487ee7.rst``).
+The build folder was empty at the start; the first start was stopped
+during the clock tree, and the stages from global placement on ran again
+with the stage inputs of 0487ee7. Times are those that ``flow/stage.sh``
+printed. ``make function`` and the RTL simulations ran beside the
+placement stages, and probes of up to eight threads beside global and
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Synthesis
+     - 166 s
+   * - Floorplan, power grid, scan swap, global placement, repair, detailed
+       placement
+     - 623 s (repair 387 s)
+   * - Scan stitch
+     - 56 s
+   * - Clock tree
+     - 811 s
+   * - Global route
+     - 1,979 s
+   * - Detailed route (12 threads)
+     - 1,716 s, router peak 21.0 GB
+   * - ``eco_size``, ``eco_hold``, ``eco_route``, ``eco_vt``
+     - 280 s, 108 s, 1,676 s (the whole block routed again), 244 s
+   * - ``final``, ``views``
+     - 54 s, 305 s
+   * - **Stages in all**
+     - **8,018 s (2 h 14 min)**
+   * - Sign-off command (``-j 12``)
+     - 6,655 s (17:06:47 to 18:57:42 UTC); ``routing`` ended last
+   * - Scan shift, reset and mode-switch simulations beside it
+     - 208 s, 48 s, 419 s

@@ -14,7 +14,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.696 161.16 147.72 161.352 ;
+        RECT  147.6 161.16 147.624 161.352 ;
     END
   END core_clk
   PIN core_rst_n
@@ -22,7 +22,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.512 161.16 136.536 161.352 ;
+        RECT  136.368 161.16 136.392 161.352 ;
     END
   END core_rst_n
   PIN m_axis_tdata[0]
@@ -846,7 +846,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.544 0 38.568 0.192 ;
+        RECT  38.496 0 38.52 0.192 ;
     END
   END ref_clk_out
   PIN ref_tap_data[0]
@@ -854,7 +854,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  7.824 0 7.848 0.192 ;
+        RECT  7.776 0 7.8 0.192 ;
     END
   END ref_tap_data[0]
   PIN ref_tap_data[10]
@@ -862,7 +862,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  16.848 0 16.872 0.192 ;
+        RECT  16.8 0 16.824 0.192 ;
     END
   END ref_tap_data[10]
   PIN ref_tap_data[11]
@@ -870,7 +870,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.76 0 17.784 0.192 ;
+        RECT  17.712 0 17.736 0.192 ;
     END
   END ref_tap_data[11]
   PIN ref_tap_data[12]
@@ -878,7 +878,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18.672 0 18.696 0.192 ;
+        RECT  18.624 0 18.648 0.192 ;
     END
   END ref_tap_data[12]
   PIN ref_tap_data[13]
@@ -886,7 +886,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.584 0 19.608 0.192 ;
+        RECT  19.536 0 19.56 0.192 ;
     END
   END ref_tap_data[13]
   PIN ref_tap_data[14]
@@ -910,7 +910,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.272 0 22.296 0.192 ;
+        RECT  22.224 0 22.248 0.192 ;
     END
   END ref_tap_data[16]
   PIN ref_tap_data[17]
@@ -918,7 +918,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.184 0 23.208 0.192 ;
+        RECT  23.136 0 23.16 0.192 ;
     END
   END ref_tap_data[17]
   PIN ref_tap_data[18]
@@ -926,7 +926,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.096 0 24.12 0.192 ;
+        RECT  24.048 0 24.072 0.192 ;
     END
   END ref_tap_data[18]
   PIN ref_tap_data[19]
@@ -934,7 +934,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.008 0 25.032 0.192 ;
+        RECT  24.96 0 24.984 0.192 ;
     END
   END ref_tap_data[19]
   PIN ref_tap_data[1]
@@ -942,7 +942,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  8.736 0 8.76 0.192 ;
+        RECT  8.688 0 8.712 0.192 ;
     END
   END ref_tap_data[1]
   PIN ref_tap_data[20]
@@ -966,7 +966,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.696 0 27.72 0.192 ;
+        RECT  27.648 0 27.672 0.192 ;
     END
   END ref_tap_data[22]
   PIN ref_tap_data[23]
@@ -974,7 +974,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.608 0 28.632 0.192 ;
+        RECT  28.56 0 28.584 0.192 ;
     END
   END ref_tap_data[23]
   PIN ref_tap_data[24]
@@ -982,7 +982,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.52 0 29.544 0.192 ;
+        RECT  29.472 0 29.496 0.192 ;
     END
   END ref_tap_data[24]
   PIN ref_tap_data[25]
@@ -990,7 +990,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.432 0 30.456 0.192 ;
+        RECT  30.384 0 30.408 0.192 ;
     END
   END ref_tap_data[25]
   PIN ref_tap_data[26]
@@ -1006,7 +1006,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.208 0 32.232 0.192 ;
+        RECT  32.16 0 32.184 0.192 ;
     END
   END ref_tap_data[27]
   PIN ref_tap_data[28]
@@ -1014,7 +1014,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.12 0 33.144 0.192 ;
+        RECT  33.072 0 33.096 0.192 ;
     END
   END ref_tap_data[28]
   PIN ref_tap_data[29]
@@ -1022,7 +1022,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.032 0 34.056 0.192 ;
+        RECT  33.984 0 34.008 0.192 ;
     END
   END ref_tap_data[29]
   PIN ref_tap_data[2]
@@ -1038,7 +1038,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.944 0 34.968 0.192 ;
+        RECT  34.896 0 34.92 0.192 ;
     END
   END ref_tap_data[30]
   PIN ref_tap_data[31]
@@ -1046,7 +1046,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.856 0 35.88 0.192 ;
+        RECT  35.808 0 35.832 0.192 ;
     END
   END ref_tap_data[31]
   PIN ref_tap_data[32]
@@ -1062,7 +1062,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.056 0 43.08 0.192 ;
+        RECT  43.008 0 43.032 0.192 ;
     END
   END ref_tap_data[33]
   PIN ref_tap_data[34]
@@ -1070,7 +1070,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.968 0 43.992 0.192 ;
+        RECT  43.92 0 43.944 0.192 ;
     END
   END ref_tap_data[34]
   PIN ref_tap_data[35]
@@ -1078,7 +1078,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.88 0 44.904 0.192 ;
+        RECT  44.832 0 44.856 0.192 ;
     END
   END ref_tap_data[35]
   PIN ref_tap_data[36]
@@ -1086,7 +1086,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.792 0 45.816 0.192 ;
+        RECT  45.744 0 45.768 0.192 ;
     END
   END ref_tap_data[36]
   PIN ref_tap_data[37]
@@ -1094,7 +1094,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.704 0 46.728 0.192 ;
+        RECT  46.656 0 46.68 0.192 ;
     END
   END ref_tap_data[37]
   PIN ref_tap_data[38]
@@ -1102,7 +1102,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.568 0 47.592 0.192 ;
+        RECT  47.52 0 47.544 0.192 ;
     END
   END ref_tap_data[38]
   PIN ref_tap_data[39]
@@ -1110,7 +1110,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.48 0 48.504 0.192 ;
+        RECT  48.432 0 48.456 0.192 ;
     END
   END ref_tap_data[39]
   PIN ref_tap_data[3]
@@ -1126,7 +1126,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.392 0 49.416 0.192 ;
+        RECT  49.344 0 49.368 0.192 ;
     END
   END ref_tap_data[40]
   PIN ref_tap_data[41]
@@ -1134,7 +1134,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.304 0 50.328 0.192 ;
+        RECT  50.256 0 50.28 0.192 ;
     END
   END ref_tap_data[41]
   PIN ref_tap_data[42]
@@ -1142,7 +1142,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.216 0 51.24 0.192 ;
+        RECT  51.168 0 51.192 0.192 ;
     END
   END ref_tap_data[42]
   PIN ref_tap_data[43]
@@ -1150,7 +1150,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.128 0 52.152 0.192 ;
+        RECT  52.08 0 52.104 0.192 ;
     END
   END ref_tap_data[43]
   PIN ref_tap_data[44]
@@ -1158,7 +1158,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.992 0 53.016 0.192 ;
+        RECT  52.944 0 52.968 0.192 ;
     END
   END ref_tap_data[44]
   PIN ref_tap_data[45]
@@ -1166,7 +1166,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.904 0 53.928 0.192 ;
+        RECT  53.856 0 53.88 0.192 ;
     END
   END ref_tap_data[45]
   PIN ref_tap_data[46]
@@ -1174,7 +1174,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.816 0 54.84 0.192 ;
+        RECT  54.768 0 54.792 0.192 ;
     END
   END ref_tap_data[46]
   PIN ref_tap_data[47]
@@ -1182,7 +1182,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.728 0 55.752 0.192 ;
+        RECT  55.68 0 55.704 0.192 ;
     END
   END ref_tap_data[47]
   PIN ref_tap_data[48]
@@ -1190,7 +1190,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.64 0 56.664 0.192 ;
+        RECT  56.592 0 56.616 0.192 ;
     END
   END ref_tap_data[48]
   PIN ref_tap_data[49]
@@ -1198,7 +1198,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.552 0 57.576 0.192 ;
+        RECT  57.504 0 57.528 0.192 ;
     END
   END ref_tap_data[49]
   PIN ref_tap_data[4]
@@ -1214,7 +1214,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.416 0 58.44 0.192 ;
+        RECT  58.368 0 58.392 0.192 ;
     END
   END ref_tap_data[50]
   PIN ref_tap_data[51]
@@ -1222,7 +1222,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.328 0 59.352 0.192 ;
+        RECT  59.28 0 59.304 0.192 ;
     END
   END ref_tap_data[51]
   PIN ref_tap_data[52]
@@ -1230,7 +1230,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.24 0 60.264 0.192 ;
+        RECT  60.192 0 60.216 0.192 ;
     END
   END ref_tap_data[52]
   PIN ref_tap_data[53]
@@ -1238,7 +1238,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.152 0 61.176 0.192 ;
+        RECT  61.104 0 61.128 0.192 ;
     END
   END ref_tap_data[53]
   PIN ref_tap_data[54]
@@ -1246,7 +1246,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.064 0 62.088 0.192 ;
+        RECT  62.016 0 62.04 0.192 ;
     END
   END ref_tap_data[54]
   PIN ref_tap_data[55]
@@ -1254,7 +1254,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.976 0 63 0.192 ;
+        RECT  62.88 0 62.904 0.192 ;
     END
   END ref_tap_data[55]
   PIN ref_tap_data[56]
@@ -1262,7 +1262,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.84 0 63.864 0.192 ;
+        RECT  63.792 0 63.816 0.192 ;
     END
   END ref_tap_data[56]
   PIN ref_tap_data[57]
@@ -1270,7 +1270,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.752 0 64.776 0.192 ;
+        RECT  64.704 0 64.728 0.192 ;
     END
   END ref_tap_data[57]
   PIN ref_tap_data[58]
@@ -1278,7 +1278,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.664 0 65.688 0.192 ;
+        RECT  65.616 0 65.64 0.192 ;
     END
   END ref_tap_data[58]
   PIN ref_tap_data[59]
@@ -1286,7 +1286,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.576 0 66.6 0.192 ;
+        RECT  66.528 0 66.552 0.192 ;
     END
   END ref_tap_data[59]
   PIN ref_tap_data[5]
@@ -1294,7 +1294,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  12.336 0 12.36 0.192 ;
+        RECT  12.288 0 12.312 0.192 ;
     END
   END ref_tap_data[5]
   PIN ref_tap_data[60]
@@ -1302,7 +1302,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.488 0 67.512 0.192 ;
+        RECT  67.44 0 67.464 0.192 ;
     END
   END ref_tap_data[60]
   PIN ref_tap_data[61]
@@ -1310,7 +1310,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.4 0 68.424 0.192 ;
+        RECT  68.304 0 68.328 0.192 ;
     END
   END ref_tap_data[61]
   PIN ref_tap_data[62]
@@ -1318,7 +1318,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.264 0 69.288 0.192 ;
+        RECT  69.216 0 69.24 0.192 ;
     END
   END ref_tap_data[62]
   PIN ref_tap_data[63]
@@ -1326,7 +1326,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.176 0 70.2 0.192 ;
+        RECT  70.128 0 70.152 0.192 ;
     END
   END ref_tap_data[63]
   PIN ref_tap_data[6]
@@ -1334,7 +1334,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  13.248 0 13.272 0.192 ;
+        RECT  13.2 0 13.224 0.192 ;
     END
   END ref_tap_data[6]
   PIN ref_tap_data[7]
@@ -1342,7 +1342,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  14.16 0 14.184 0.192 ;
+        RECT  14.112 0 14.136 0.192 ;
     END
   END ref_tap_data[7]
   PIN ref_tap_data[8]
@@ -1366,7 +1366,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.28 0 41.304 0.192 ;
+        RECT  41.232 0 41.256 0.192 ;
     END
   END ref_tap_valid
   PIN s_axis_tdata[0]
@@ -1910,7 +1910,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.312 161.16 153.336 161.352 ;
+        RECT  153.168 161.16 153.192 161.352 ;
     END
   END scan_clk
   PIN scan_en
@@ -1918,7 +1918,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.88 161.16 158.904 161.352 ;
+        RECT  158.784 161.16 158.808 161.352 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1926,7 +1926,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.68 161.16 91.704 161.352 ;
+        RECT  91.584 161.16 91.608 161.352 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1934,7 +1934,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.296 161.16 97.32 161.352 ;
+        RECT  97.2 161.16 97.224 161.352 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1942,7 +1942,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.912 161.16 102.936 161.352 ;
+        RECT  102.768 161.16 102.792 161.352 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1950,7 +1950,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.48 161.16 108.504 161.352 ;
+        RECT  108.384 161.16 108.408 161.352 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1958,7 +1958,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  114.096 161.16 114.12 161.352 ;
+        RECT  114 161.16 114.024 161.352 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1966,7 +1966,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.712 161.16 119.736 161.352 ;
+        RECT  119.568 161.16 119.592 161.352 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1974,7 +1974,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.28 161.16 125.304 161.352 ;
+        RECT  125.184 161.16 125.208 161.352 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1982,7 +1982,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.896 161.16 130.92 161.352 ;
+        RECT  130.8 161.16 130.824 161.352 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -1990,7 +1990,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.496 161.16 164.52 161.352 ;
+        RECT  164.4 161.16 164.424 161.352 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1998,7 +1998,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.112 161.16 170.136 161.352 ;
+        RECT  169.968 161.16 169.992 161.352 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -2006,7 +2006,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  175.68 161.16 175.704 161.352 ;
+        RECT  175.584 161.16 175.608 161.352 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -2014,7 +2014,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.296 161.16 181.32 161.352 ;
+        RECT  181.2 161.16 181.224 161.352 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -2022,7 +2022,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  186.912 161.16 186.936 161.352 ;
+        RECT  186.768 161.16 186.792 161.352 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -2030,7 +2030,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.48 161.16 192.504 161.352 ;
+        RECT  192.384 161.16 192.408 161.352 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -2038,7 +2038,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.096 161.16 198.12 161.352 ;
+        RECT  198 161.16 198.024 161.352 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -2046,7 +2046,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  203.712 161.16 203.736 161.352 ;
+        RECT  203.568 161.16 203.592 161.352 ;
     END
   END scan_out[7]
   PIN tap_sel[0]
@@ -2062,7 +2062,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.632 0 37.656 0.192 ;
+        RECT  37.584 0 37.608 0.192 ;
     END
   END tap_sel[1]
   PIN tap_sel[2]
@@ -2070,7 +2070,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.456 0 39.48 0.192 ;
+        RECT  39.408 0 39.432 0.192 ;
     END
   END tap_sel[2]
   PIN tap_sel[3]
@@ -2078,7 +2078,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.368 0 40.392 0.192 ;
+        RECT  40.32 0 40.344 0.192 ;
     END
   END tap_sel[3]
   PIN test_mode
@@ -2086,7 +2086,7 @@ MACRO vitreous_dpd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.08 161.16 142.104 161.352 ;
+        RECT  141.984 161.16 142.008 161.352 ;
     END
   END test_mode
   PIN VSS
